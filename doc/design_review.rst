@@ -1,0 +1,167 @@
+Lowland-TPF design review
+=========================
+
+The plan was reviewed against the requirements before design work, by working concrete cases
+through it. Rows R1 to R13 are the faults found then. Rows S1 to S5 come from the review of the
+changes that followed, which moved the L0 schedule, the park buffer and the pipeline depth. Each
+row gives the failing case, its severity, the fix now in the specification (or why there is none),
+and what covers it. Testbench runs are named by their ``+test`` argument, and protocol model runs
+by their ``make model`` name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - Three misses to line X enter L0 in the three cycles before X's fill. The waiter count still
+       reads 0 when the fill is scheduled, so no wake-up slots follow it and the three lookups are
+       never answered.
+     - Every fill is followed by four wake-up slots, whatever the count, and unused ones are
+       bubbles. The count is read at the fill's L2, after the last merge ahead of it, and the
+       waiter word is held in flops from L4.
+     - ``pipeline_plan_wake`` (counterexample), ``pipeline``; ``races``
+   * - R2
+     - high
+     - A fill and a hit are accepted at the same edge. The fill and its wake-ups take L0 first and
+       the hit is answered at edge *t* + 11. The port has 21 ps to lower ``ready`` in time, and
+       misses replaying through L0 while the table is full starve hits for tens of cycles.
+     - The L0 owner is decided two cycles ahead and ``lookup_req_ready`` is a register, so an
+       accepted lookup always enters L0 in its own slot. Misses without an entry wait in the park
+       buffer and re-enter only behind a fill.
+     - ``workload`` (``hit_latency_cycles``, ``lookups_per_cycle``), ``races``, ``full_table``
+   * - R3
+     - high
+     - Misses to new lines A and B reach the table in back-to-back cycles and both take the free
+       entry chosen a cycle ahead. B overwrites A, A is never answered and its line is installed
+       under B's key.
+     - A registered select names the next entry. When a cycle allocates, the next select is the
+       lowest free entry other than the current one, counting an entry released in that cycle.
+     - ``pipeline_plan_select`` (counterexample), ``pipeline``; ``races``, ``full_table``
+   * - R4
+     - high
+     - With ``prefetch_reserve`` = 2 probes keep only 30 of 32 entries busy (3.72 per entry), and an
+       entry freed at the fill's release waits for a later probe.
+     - The reserve applies only while a demand miss is parked. An entry released at L2 is free for
+       the probe in the next slot, and the candidate queue holds its head while no entry is free,
+       so a probe is ready for every release. The turnaround is seven cycles.
+     - ``workload`` (``translations_per_us``, ``miss_entries``)
+   * - R5
+     - high
+     - In gate simulation the idle flops start at 0 and every root gate is shut. ``rst_n`` is low
+       but no edge reaches the gated groups, the walk never starts and the first lookup hits a
+       power-up tag.
+     - Every gate enable includes its domain's synchronized reset. Synchronizers and enable logic
+       are on the ungated clock. The minimum reset length (8 ``clk`` cycles) covers the
+       synchronizer, the gate latch and one reset edge of the slower clock.
+     - ``resets`` (reset with every group idle, first lookup misses); sign-off gate simulation
+   * - R6
+     - high
+     - ``MISS_ENTRIES`` is set to 48 to reach the cell count, but the waiter macro has 32 words.
+       Entries 8 and 40 share a word, and entry 8's fill answers entry 40's waiters with the wrong
+       line.
+     - ``MISS_ENTRIES`` is 24 to 32 and elaboration fails on any other value. The stray check
+       compares all six bits of ``fill_id``. A missed cell count corrects the plan, not the
+       parameter range.
+     - Elaboration seen to fail on 33; ``errors`` (fills for an id at or above ``MISS_ENTRIES`` and
+       for an id with no fetch)
+   * - R7
+     - high
+     - The table is full and four accepted lookups are parked when a flush stops allocation. They
+       never allocate, the walk waits for an empty pipeline, and ``lookup_req_ready`` stays low for
+       ever.
+     - A flush stops only new lookups, hints and probe allocations. Accepted and parked lookups
+       still allocate and complete, and the walk starts when the table, the park buffer and L0 to
+       L2 are empty.
+     - ``messages_plan_flush`` (counterexample), ``messages``; ``flush``
+   * - R8
+     - high
+     - Clock gates that synthesis inserts have their test enable tied low. In shift their enables
+       come from shifting flops, gated registers miss edges and the chains are corrupted. A flow
+       that holds ``scan_en`` at 1 also times no shift path.
+     - The flow ties the test enable of every gate to ``scan_en``, and its own constraints leave
+       ``scan_en`` and ``test_mode`` free so shift paths are repaired. Sign-off holds them by case
+       analysis.
+     - Scan shift simulation through every chain on the final netlist; sign-off timing in
+       ``scan_shift``
+   * - R9
+     - medium
+     - Hints to one queue two cycles apart: the second reads the state macro at the edge where the
+       first's write lands and gets the old word. Interleaved queues never build confidence.
+     - Bypass from H2 and H3, for hints one and two cycles apart. The macro model returns the old
+       word on a read of the address being written.
+     - ``prefetch`` (two interleaved queues both prefetch ahead of demand)
+   * - R10
+     - medium
+     - Static IR drop with one feed point per bump reads about 2.1% (1.24 W/mm2 scaled from 2.7% at
+       1.6 W/mm2), and about 3.6% over the tag cluster, against 2%.
+     - Each bump feeds several points on the straps under its 16 um pad, and the M8 and M9 straps
+       are sized for 1.5%.
+     - Sign-off IR check with the bump model as sources, after the first route (not yet run)
+   * - R11
+     - medium
+     - A root gate needs its enable about 250 ps before the edge. From ``hint_valid`` (590 ps in)
+       only 230 ps remain for about 290 ps of wire and logic, so a hint can be taken into a shut
+       gate and lost.
+     - Port input registers and their valid flops are on the ungated clock, and each group opens
+       from registered valids a cycle before it needs the edge.
+     - ``idle`` (a lookup and a hint in the first cycle after an idle period); placed timing of the
+       enable paths at SS
+   * - R12
+     - medium
+     - The goal of 3.96 translations per microsecond per entry is below the 4.0 that 128 M/s at 32
+       entries implies.
+     - Not changed. 4.0 needs the next fetch in the cycle its fill arrives, which registered ports
+       exclude (650 + 650 ps is more than 1,176 ps). The goal bounds the turnaround beyond the
+       host read to eight cycles.
+     - ``workload``
+   * - R13
+     - medium
+     - The locked cell ceiling of 100,000 lets the size check pass three times the planned count.
+     - Not changed. The ceiling is twice the estimate because synthesis settings alone move the
+       count by half. The count is held to 50,000 by choosing ``MISS_ENTRIES``, and the outline is
+       fixed from the measured area at RTL freeze.
+     - Cell count at first synthesis and after routing, in the README
+   * - S1
+     - high
+     - Nine lookups to uncached lines are accepted back to back while every entry is pending. The
+       park buffer of four fills while three more misses are still in the pipeline, and the fifth
+       parked miss has nowhere to go.
+     - Eight park slots. ``lookup_req_ready`` counts the used slots, the lookups in L0 to L2 and
+       the one that may arrive, so every accepted lookup has a slot.
+     - ``pipeline_plan_park`` (counterexample), ``pipeline_one_entry``; ``full_table``
+   * - S2
+     - high
+     - With a registered ``ready``, a schedule decided one cycle ahead is decided too late for the
+       slot it commits, and a waiter count taken when the fill is scheduled misses the lookup that
+       is in L0 at that time.
+     - The owner of slot *n* is decided in cycle *n* - 2. Four wake-up slots are reserved for
+       every fill.
+     - ``pipeline``; ``races`` (lookups sampled in each of the edges around a fill's)
+   * - S3
+     - medium
+     - The skew between ``clk`` and ``axi_clk`` at the block pins is not budgeted, so the timed
+       crossing between the two clocks can fail at the top even when it passes in the block.
+     - The integration notes limit that skew to 20 ps, and the constraints add it to the
+       uncertainty of every path between the two clocks in both directions.
+     - Sign-off timing in ``func`` with the block constraints
+   * - S4
+     - high
+     - An entry takes more than eight cycles from its fill to its next fetch, so the sustained rate
+       falls below 3.96 per entry.
+     - A probe in the slot after the fill takes the released entry one cycle after the release.
+       The next fetch is sampled at edge 7 after the fill's, or 8 when the probe rides the first
+       wake-up slot.
+     - ``workload`` (``translations_per_us``)
+   * - S5
+     - high
+     - A pipeline of seven stages L0 to L6 answers a hit seven cycles after the request is sampled,
+       against the six-cycle goal.
+     - One stage removed (L0 to L5), and latency defined between the sampling edge of the request
+       and that of the response.
+     - ``workload`` (``hit_latency_cycles``), ``races``

@@ -1,0 +1,156 @@
+Lowland-TPF integration notes
+=============================
+
+Lowland-TPF is placed in the NIC top as one hard block, ``lowland_tpf``, between the send-queue
+engine (north), the address translation unit (west) and the host read engine (east). These notes
+give what the top must provide and what it receives. Figures that no run has yet produced are
+marked "to be measured".
+
+
+Outline and pins
+----------------
+
+The outline is a rectangle with a 4:3 aspect, long side east-west. It is planned at about
+234 x 176 um and is fixed from the synthesized area at RTL freeze. All 11 SRAM macros are inside the
+outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Pins
+     - Edge
+     - Neighbour
+   * - ``lookup_req_*``, ``lookup_rsp_*``
+     - west
+     - address translation unit
+   * - ``hint_*``
+     - north, west half
+     - send-queue engine
+   * - ``s_axi_*``
+     - north, east half
+     - control interconnect
+   * - ``clk``, ``axi_clk``
+     - north, centre
+     - clock source
+   * - ``rst_n``, ``axi_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - north
+     - reset and test control
+   * - ``fetch_*``
+     - east, upper half
+     - host read engine
+   * - ``fill_*``
+     - east, lower half
+     - host read engine
+
+Signal pins are on layers M4 and M5. The block routes signals on M2 to M7 only, and M8 and M9 carry
+its power grid, so the top must not route signals over the block on M8 or M9.
+
+
+Port timing
+-----------
+
+The block is closed with these external delays, in and out, which the top must meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Interface
+     - Budget
+     - Assumed driver and load
+   * - ``lookup_*``
+     - 470 ps
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+   * - ``hint_*``
+     - 590 ps
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+   * - ``fetch_*``, ``fill_*``
+     - 650 ps
+     - ``BUFx4_ASAP7_75t_R``, 10 fF (the host read engine is distant)
+   * - ``s_axi_*``
+     - 1,180 ps of 2,352 ps
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+   * - ``clk``, ``axi_clk``
+     - 
+     - ``BUFx8_ASAP7_75t_R``
+
+Every input is registered at the edge, and every ``ready`` and ``valid`` that the block drives comes
+from flops, so no path runs through the block from an input to an output.
+
+
+Clocks
+------
+
+``clk`` (850 MHz, 1,176 ps) and ``axi_clk`` (425 MHz, 2,352 ps) must come from the same source,
+with the rising edges of ``axi_clk`` on every other rising edge of ``clk``. Paths between the two
+clocks are timed inside the block as one ``clk`` period, with no synchronizer, so the skew between
+the two clocks at the block pins must stay within 20 ps. The block's constraints add those 20 ps to
+the uncertainty of every path between the clocks in both directions. Both trees inside the block
+are built to the same insertion delay (to be measured). In ``scan_shift`` both clocks run at
+100 MHz.
+
+
+Resets
+------
+
+``rst_n`` (core) and ``axi_rst_n`` (AXI port) are active low and may be asserted and released
+asynchronously. Each must stay asserted for at least 8 ``clk`` cycles (4 ``axi_clk`` cycles), alone
+or together, while both clocks run. A core reset leaves the AXI registers as they are, and an AXI
+reset leaves the core running. After a core reset the block clears its tags for 256 cycles and
+takes no lookup, hint or fill until then.
+
+The host read engine must share ``rst_n``, because the block forgets every outstanding fetch at a
+core reset and would drop a late fill as stray.
+
+
+Test
+----
+
+Scan is full, with eight chains: chains 0 to 6 on ``clk`` and chain 7 on ``axi_clk``. ``scan_en`` =
+1 and ``test_mode`` = 1 select shift, at 100 MHz with 2.5 ns budgets on every port. The scan flops
+have only an inverted output, so each chain inverts, and the tester patterns must allow for it.
+Chain lengths are to be measured after scan insertion. In functional mode ``scan_en`` and
+``test_mode`` must be held at 0.
+
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are straps on M9. The top feeds them at its bumps: 16 um pads,
+VDD and VSS each on a 50 um grid, the two grids offset by 25 um. The block's static IR analysis
+feeds each pad as several points on the M9 straps under it, so a top whose bumps sit elsewhere must
+repeat the analysis. The block's limit is 2% static IR drop on each rail, measured from the bump,
+and the drop in the top's own grid and bumps adds to it, so the top's budget must leave that 2% to
+the block.
+
+At full load we estimate about 21 mW in the macros and 30 mW in standard cells, 1.24 W/mm2. The
+measured sustained and idle power and the static IR drop are to be measured.
+
+
+Hand-off
+--------
+
+The Makefile builds these views of the signed-off block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - GDS
+     - layout, with the kit's SRAM macro views merged
+   * - LEF
+     - abstract: outline, pins with their layers, blockages on M1 to M9 over the block
+   * - Liberty
+     - timing model with both clocks, in the slow and fast corners
+   * - netlist
+     - routed Verilog netlist with scan chains, macros as instances
+   * - SPEF
+     - extracted parasitics of the routed block
+   * - SDC
+     - the block's constraints by mode (``func``, ``scan_shift``)
+
+The block's timing rests on typical-only SRAM views with a 10% derate, so macro timing in these
+views is an estimate. Whether the block is signed off, and its measured figures, are in the README.

@@ -1,0 +1,950 @@
+Lowland-TPF specification
+=========================
+
+Lowland-TPF is the translation prefetch cache of the 400G RDMA SmartNIC. It sits between the
+send-queue engine, which announces the gather-list entries that are coming, and the address
+translation unit (ATU), which looks translations up one per cycle. The block keeps 1,024 lines of
+four 64-bit translation entries in a 4-way, 256-set store, fetches lines from the host read engine
+ahead of demand, and merges demand misses into fetches that are already in flight. It is one flat
+level, ``lowland_tpf``, on ASAP7 with the approved cell list, at 850 MHz.
+
+A demand lookup carries a memory key, a page index and a tag. A line holds four consecutive
+pages, so the line index is ``page[31:2]`` and the word in the line is ``page[1:0]``. A hit is
+answered six cycles after the lookup is sampled. A miss takes a miss-status entry, which sends one
+fetch request for the line, and the fill that comes back installs the line and answers every lookup
+that waited on it. Hints from the send-queue engine drive two per-queue detectors (sequential and
+stride) and a candidate queue, whose entries probe the store and allocate entries of their own.
+Control and counters sit behind an AXI4-Lite slave in a second, related clock.
+
+Ports and registers are listed, with what is visible at them, in the interface document. In
+short:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Interface
+     - Edge
+     - Budget
+     - Signals
+   * - Demand lookup request
+     - west
+     - 470 ps
+     - ``lookup_req_`` ``valid``, ``ready``, ``key[31:0]``, ``page[31:0]``, ``tag[7:0]``
+   * - Demand lookup response
+     - west
+     - 470 ps
+     - ``lookup_rsp_`` ``valid``, ``tag[7:0]``, ``entry[63:0]``, ``error``, no ready
+   * - Hint
+     - north, west half
+     - 590 ps
+     - ``hint_`` ``valid``, ``ready``, ``queue[5:0]``, ``key[31:0]``, ``addr[63:0]``,
+       ``length[31:0]``
+   * - Fetch request
+     - east, upper half
+     - 650 ps
+     - ``fetch_`` ``valid``, ``ready``, ``id[5:0]``, ``key[31:0]``, ``line[29:0]``
+   * - Line fill
+     - east, lower half
+     - 650 ps
+     - ``fill_`` ``valid``, ``ready``, ``id[5:0]``, ``data[255:0]``, ``error``
+   * - Control and counters
+     - north, east half
+     - 1,180 ps
+     - ``s_axi_`` AXI4-Lite, 32-bit data, 12-bit address, in ``axi_clk``
+   * - Clocks, resets, test
+     - north
+     - 
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+
+The budgets are the external delays at the ports, in and out, in the ``clk`` period of 1,176 ps
+(``axi_clk`` period 2,352 ps for the AXI port). Every ``ready`` and ``valid`` that the block drives
+is a register output, and every input link is registered at the edge.
+
+The parameters sit in ``tpf_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``MISS_ENTRIES``
+     - 32
+     - Miss-status entries. Legal 24 to 32, and elaboration fails on any other value because the
+       waiter macro has 32 words.
+   * - ``WAYS``, ``SETS``
+     - 4, 256
+     - Store organization.
+   * - ``PARK_DEPTH``
+     - 8
+     - Park buffer slots.
+   * - ``CANDIDATES``
+     - 16
+     - Candidate queue entries.
+   * - ``QUEUES``
+     - 64
+     - Send queues with detector state.
+   * - ``SCAN_CHAINS``
+     - 8
+     - Seven chains on ``clk``, one on ``axi_clk``.
+
+
+Pipeline
+--------
+
+Every operation goes through one pipeline of six stages, L0 to L5, one operation per cycle. Tags,
+data and miss-status state are therefore always read and written in the order in which operations
+enter L0, and the pipeline never stalls. The operations are demand lookups, parked misses that
+re-enter, prefetch probes, fills, the wake-up slots that follow a fill, and the walk that clears
+the tags.
+
+In the table, the operation owns slot *t*, which is the cycle *t* in which it is in L0. A demand
+lookup sampled at edge *t* is in the port register during cycle *t*, so its slot is *t*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 40 26 18
+
+   * - Stage
+     - Cycle
+     - Demand, re-entry, probe
+     - Fill
+     - Wake-up
+   * - L0
+     - *t*
+     - The port register (demand) or the source register (re-entry, probe) drives the select mux
+       and the set hash. All four tag macros are read.
+     - Victim way chosen from the pseudo-LRU bits of the entry's set. Victim tag written
+       (valid = 1) and pseudo-LRU updated, unless ``fill_error``.
+     - Slot reserved. Tags unused, so a probe may ride along.
+   * - L1
+     - *t* + 1
+     - Four tags compared. Hit and way registered. Pseudo-LRU updated on a hit.
+     - Carried.
+     - Carried.
+   * - L2
+     - *t* + 2
+     - Hit: data macro of the hit way read. Miss: miss-status compare, then merge or allocate, in
+       one cycle. Park if no entry may be taken or the waiter list is full. Probe: dropped on a
+       match, else allocates or is dropped.
+     - Victim data macro written, unless ``fill_error``. Waiter count read. Entry released (valid
+       clears at the next edge).
+     - Data macro of the fill's way read.
+   * - L3
+     - *t* + 3
+     - Data out, 256 to 64 word select in the pair channel, registered. A merge or demand
+       allocation writes its waiter slot (masked write).
+     - Waiter macro read.
+     - Word select with the waiter word that the fill captured.
+   * - L4
+     - *t* + 4
+     - Way select, carried to the west edge.
+     - Waiter word captured in flops.
+     - Way select.
+   * - L5
+     - *t* + 5
+     - ``lookup_rsp_`` registers drive the port.
+     - 
+     - Response with the waiter's tag, or with ``error`` if the fill erred.
+
+A hit is sampled at edge *t*, drives ``lookup_rsp_valid`` in cycle *t* + 5 and is sampled by the
+ATU at edge *t* + 6, so every hit takes exactly six cycles between sampling edges. The macro
+outputs land in the cycle after their access, so the tag read of L0 is compared in L1 and the data
+read of L2 is selected in L3. Each stage that follows a macro ends in a register.
+
+Three ordering rules make the pipeline correct, and the pipeline model (see *Protocol models*)
+checks each of them.
+
+1. An operation behind a fill reads the new tag. The fill writes its tag at the edge that ends its
+   L0, and the operation behind it reads the tags one edge later, so it hits.
+2. An operation ahead of a fill reaches the miss-status compare before the fill releases the
+   entry, and merges. Its L2 is at least one cycle before the fill's L2, and the entry's valid bit
+   clears only at the edge that ends the fill's L2.
+3. Every merge writes its waiter slot before the fill reads the waiter list. The latest merge ahead
+   of a fill in slot *f* is in L2 in cycle *f* + 1 and writes in cycle *f* + 2, which lands at edge
+   *f* + 3. The fill's waiter read is in cycle *f* + 3 and samples at edge *f* + 4. The waiter
+   count is kept in flops and read at the fill's L2 in cycle *f* + 2, after the last merge has
+   counted itself at edge *f* + 2.
+
+A fill never writes a line that an operation ahead of it still reads. An operation ahead of the
+fill that hit the victim way read that way's data in its own L2, which is at least one cycle
+before the fill's data write in its L2. Note that the pseudo-LRU update of a hit in L1 is not
+seen by a fill in L0 in the same cycle. The fill may then evict the line just hit, which costs a
+later miss but is always correct.
+
+
+L0 schedule
+-----------
+
+``lookup_req_ready`` is a register, so ready high during cycle *n* - 1 commits slot *n* to a demand
+lookup if one arrives at edge *n*. The scheduler therefore decides in cycle *n* - 2 whether slot *n*
+is open to demand, and the owner of every slot is fixed two cycles ahead. This leaves the port a
+full cycle from the ``ready`` register to the ATU and back, because an input arriving 470 ps into
+the cycle cannot turn ``ready`` around in the same cycle.
+
+Slots are reserved in this order of priority:
+
+1. the walk (after a reset, or at the end of a flush),
+2. a fill,
+3. the four wake-up slots of a fill,
+4. a parked miss that re-enters,
+5. a demand lookup,
+6. a probe.
+
+A fill in the east-edge register takes the earliest slot that is not yet committed, which is
+normally two cycles after it is sampled (slot *a* + 2 for a fill sampled at edge *a*). The slots
+*f* + 2 to *f* + 5 after a fill in slot *f* are its four wake-up slots. There are always four,
+because a waiter list holds at most four lookups and misses ahead of the fill may still merge after
+the schedule is decided. Wake-up slots without a waiter become bubbles. Slot *f* + 1 is open to
+anything except another fill. Fills are at least six slots apart, so the wake-up slots of two
+fills never overlap and one waiter register serves them.
+
+A slot that is open to demand but gets no lookup (``lookup_req_valid`` low at edge *n*) may go to
+a probe, and so may each wake-up slot, because a wake-up uses neither the tags nor the
+miss-status compare. A probe never rides a fill, walk or re-entry slot. The candidate queue head
+sits in a register, so the choice between demand and probe in L0 is a mux on the registered
+demand valid.
+
+An entry that a fill releases at L2 is free for an operation at L2 in the next cycle. A probe in
+slot *f* + 1 therefore takes the entry that the fill in slot *f* has just released. The entry
+turnaround is then, for a fill sampled at edge 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge or cycle
+     - Step
+   * - edge 0
+     - fill sampled into the east-edge register
+   * - cycle 2
+     - fill in L0 (slot *f* = 2)
+   * - cycle 3
+     - probe in L0 (slot *f* + 1)
+   * - cycle 4
+     - fill in L2, entry released (valid clears at edge 5)
+   * - cycle 5
+     - probe in L2, allocates the released entry
+   * - cycle 6
+     - fetch register loaded at edge 6, ``fetch_valid`` high
+   * - edge 7
+     - fetch sampled by the host read engine (with ``fetch_ready`` high)
+
+A probe that rides the first wake-up slot (*f* + 2) samples its fetch at edge 8. The turnaround
+beyond the host read is therefore seven cycles, and at most eight when a probe is waiting.
+
+The miss-status entry that an allocation will take is chosen a cycle ahead, as a registered
+select: the next select is the next free entry other than the current one when the current cycle
+allocates, and otherwise the current one if it is still free. Two misses in back-to-back cycles
+therefore never take the same entry. The compare fields (key and line) can be written into the
+selected free entry in every cycle, and only its valid bit depends on the late allocate decision,
+which keeps that decision off the wide write enables.
+
+
+Park buffer
+-----------
+
+A demand miss that finds no entry it may take, or whose line's waiter list already holds four
+lookups, parks at L2 in one of ``PARK_DEPTH`` = 8 slots. A slot holds the key, the line, the word
+and the tag. The miss keeps its slot while it re-enters, until it hits, merges or allocates at L2.
+Otherwise it parks again in the same slot.
+
+A parked miss re-enters only behind a fill, which will have released its entry (or installed the
+miss's line) by the time the re-entry reaches L2. Each slot has a flag. When the scheduler gives a
+slot to a fill (in cycle *f* - 2 for slot *f*), it sets the flag of every occupied slot. A miss that
+parks or parks again while a scheduled fill has not yet reached its L2 gets the flag at once, and
+any other miss that parks gets it clear. The scheduler gives re-entry slots to flagged misses,
+oldest first, and clears the flag when it commits the slot. The first re-entry can take slot
+*f* + 1, which reaches L2 in cycle *f* + 3, one cycle after the fill's release, so it sees the freed
+entry and the new tag. Nothing circulates: each fill lets every parked miss in once. A re-entry
+that hits is answered in six cycles from its L0.
+
+``lookup_req_ready`` for cycle *n* + 1 is decided in cycle *n* and is high only if::
+
+    parked(n) + demands_in_L0_to_L2(n) + arriving(n+1) + 1 <= PARK_DEPTH
+
+Here ``parked`` counts the used park slots, ``demands_in_L0_to_L2`` the new demand lookups in those
+stages, and ``arriving`` is 1 whenever ``lookup_req_ready`` is high in cycle *n*, for the lookup that
+may be sampled at edge *n* + 1. The final 1 is the lookup that the decided ready may admit. Re-entries already hold their slot and are not counted again. Every accepted lookup therefore
+has a park slot waiting should it miss without an entry, and the park buffer can never overflow.
+With three lookups in the pipeline and one arriving, the rule keeps one lookup per cycle while
+fewer than four misses are parked.
+
+While any demand miss is parked, a probe allocates only if more than ``prefetch_reserve`` entries
+are free, so a release goes to the parked misses. ``prefetch_reserve`` reads as at least 1.
+
+
+Miss-status table
+-----------------
+
+The table has ``MISS_ENTRIES`` entries. Each entry keeps its compare fields in flops (valid, key
+and line, 63 bits), a waiter count (0 to 4), a fetch-pending bit and a requested bit. The waiter
+list itself is one 46-bit word per entry in the 32x46 waiter macro, addressed by the entry index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Meaning
+   * - valid
+     - The entry is allocated and its fill has not yet been released.
+   * - key, line
+     - The line that the entry fetches. Together with valid these are the 62 compared bits.
+   * - waiter count
+     - Lookups in the waiter list. A demand allocation sets it to 1, a probe allocation to 0, and
+       each merge adds one.
+   * - fetch pending
+     - The fetch request could not be loaded into the fetch register at allocation and waits for
+       the picker.
+   * - requested
+     - The fetch request has been sampled at the fetch port and the fill has not yet come. Only a
+       fill for a requested entry is taken, and all others are stray.
+
+Compare, merge and allocate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At L2 a miss (demand or re-entry that missed the tags in L1) or a probe compares its key and line
+with every valid entry. The compare, the reduction of the hits, the choice between merge and
+allocate, and the write enables all sit in one cycle, so misses in back-to-back cycles to one line
+see each other: the second finds the entry that the first allocated at the edge between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Compare result
+     - Demand or re-entry
+     - Probe
+   * - match, waiter count below 4
+     - merge: count + 1, waiter slot written at L3
+     - dropped
+   * - match, waiter count 4
+     - park
+     - dropped
+   * - no match, an entry may be taken
+     - allocate: count 1, waiter slot 0 written at L3
+     - allocate: count 0, queue written at L3
+   * - no match, no entry may be taken
+     - park
+     - dropped
+
+The compare may start at L1 against the table and be corrected at L2 for the entry allocated and
+the entry released at the edge between, provided the result equals a compare made at L2. This takes
+the 62-bit compare against every entry off the L2 decision path.
+
+A demand miss or re-entry may take any free entry. A probe may take a free entry only while no
+flush is pending, and while a demand miss is parked only if more than ``prefetch_reserve`` entries
+are free. A probe that hit in the tags at L1 is dropped at L2 without a compare.
+
+The entry that an allocation takes is named by a select register, chosen a cycle ahead from the
+free entries (lowest index first). When the current cycle allocates, the next select is the
+lowest free entry other than the current select. Otherwise the select stays while its entry is
+free, and moves to the lowest free entry when it is not. The compare fields are written into the
+selected entry in every cycle that has a miss at L2, and only the valid bit waits for the allocate
+decision. An entry released at L2 counts as free in the next cycle, both for the select and for
+the free count.
+
+A merge or demand allocation writes its own waiter slot ({tag, word} in bits [10*s +: 10], with
+*s* the old count) through the macro's write mask at L3. The waiter list is never read back and
+rewritten, so merges in back-to-back cycles cannot lose each other. A probe allocation writes the
+queue field [45:40] of the word. The queue field records which send queue caused the fetch and is
+not used by any function that the ports show.
+
+Fetch issue
+~~~~~~~~~~~
+
+An allocation at L2 loads ``fetch_valid``, ``fetch_id``, ``fetch_key`` and ``fetch_line`` at the
+next edge when the fetch register is empty or is emptied at that edge. Otherwise it sets the
+entry's fetch-pending bit, and a picker loads the lowest-numbered pending entry into the register
+whenever it is free. The allocation path has priority over the picker for the register. The
+requested bit is set at the edge where the fetch is sampled.
+
+Release
+~~~~~~~
+
+A fill releases its entry at its L2. The valid bit clears at the edge that ends L2, so an
+operation at L2 in the next cycle sees the entry free.
+
+
+Fills and wake-ups
+------------------
+
+A fill is sampled into the east-edge register. In the cycle that follows, the stray check compares
+all six bits of ``fill_id`` with ``MISS_ENTRIES`` and reads the requested bit of the entry. A stray
+fill is dropped at the next edge, takes no slot and counts once. The requested bit is set one edge
+after the edge that samples the fetch, so a fill sampled at the same edge as the fetch of its id is
+stray, and a fill sampled one edge later is the first that counts. The message model showed that one
+of the two must be chosen (see *Protocol models*). Any other fill reserves a slot as described under
+*L0 schedule*, and its data moves into a staging register in each pair channel on its way to the
+data macros. ``fill_ready`` is a plain register, high in every cycle in which the east-edge register
+is empty. A fill sampled at edge *a* leaves the register at edge *a* + 1 at the earliest, so the next
+fill can be sampled at edge *a* + 2, and one fill waits in the register and one sits in the staging
+registers at most.
+
+In L0 the fill reads its entry's key and line, chooses the victim way of the line's set with the
+pseudo-LRU bits and writes the victim's tag word {1, key, line, 0}. In L2 it writes the line into
+the victim's data macro, reads the entry's waiter count and releases the entry. In L3 it reads the
+waiter word, which is captured in flops at L4. An erred fill writes no tag and no data, evicts
+nothing and leaves the pseudo-LRU bits, but it still reads the waiter list and releases the entry.
+
+The fill's way, its error bit and its line are held in a wake-up register that the fill loads at
+its L2. The next fill, six slots later at the earliest, loads it at its own L2 in cycle *f* + 8, after
+the last wake-up has read the data macro at its L2 in cycle *f* + 7. The waiter word captured at the
+fill's L4 is likewise used up by the last wake-up's L3 in cycle *f* + 8, before the next fill captures
+its own in cycle *f* + 10.
+
+The four wake-up slots *f* + 2 to *f* + 5 carry waiter slots 0 to 3. Wake-up slot *k* reads the
+fill's way in the data macro at its L2, selects word ``word[1:0]`` of waiter *k* at L3 and drives
+the response with waiter *k*'s tag at L5, if *k* is below the waiter count. Otherwise it is a bubble.
+After an erred fill the wake-ups answer with ``lookup_rsp_error`` = 1 and entry 0. Each wake-up is
+an ordinary slot for the response path, so hits and wake-ups never meet at the response port.
+
+Pseudo-LRU
+~~~~~~~~~~
+
+Each set has three bits in flops: *b0* selects the pair of ways (0 for ways 0 and 1, 1 for ways 2
+and 3), *b1* the way within ways 0 and 1, and *b2* within ways 2 and 3. The victim is way
+{*b0*, *b0* ? *b2* : *b1*}. A hit at L1, or a fill at L0 that installs its line, in way *w* sets *b0* to the other pair and
+the bit of *w*'s pair to the other way in it. The walk clears the bits, so the first fills after a
+reset go to way 0, then 2, then 1, then 3. The victim does not look for an invalid way.
+
+
+Prefetch
+--------
+
+Hint intake
+~~~~~~~~~~~
+
+A hint names the pages from ``first = addr >> page_shift`` to ``last = (addr + length - 1) >>
+page_shift``, each taken as bits [``page_shift`` + 31 : ``page_shift``] of the 64-bit value, with the
+sum in 64-bit arithmetic. The lines are ``first_line = first >> 2`` and ``last_line = last >> 2``,
+30 bits each. For example, with ``page_shift`` = 12, ``addr`` = 0x12345678 and ``length`` = 0x3000,
+the pages are 0x12345 to 0x12348 and the lines 0x48D1 to 0x48D2. A hint with ``length`` = 0 is
+accepted and counted, produces no candidate and leaves the detectors unchanged.
+
+The hint's own candidates are its lines from ``first_line`` upward, at most eight, that is
+``min(8, last_line - first_line + 1)`` lines in 30-bit arithmetic. Every candidate carries
+``hint_key`` and ``hint_queue``.
+
+Detectors
+~~~~~~~~~
+
+Each queue has a sequential state word and a stride state word, in two 64x64 macros indexed by the
+queue. A hint passes three stages: H1 reads both macros, H2 computes the new states and the
+candidates, and H3 writes both states back. A hint one or two cycles behind another to the same
+queue takes the state from H2 or H3 through a bypass instead of the macro, since the macro returns
+the old word on a read of the address being written. Hints are thus processed exactly as if one at
+a time, in the order they were accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State word
+     - Bits
+   * - Sequential
+     - [63] valid, [62:33] ``next_line``, [32:3] ``ahead_line``, [2:0] zero
+   * - Stride
+     - [63] valid, [62:33] ``last_line``, [32:17] ``stride`` (signed), [16:15] ``confidence``,
+       [14:0] zero
+
+The sequential detector: a hint is sequential when the state is valid and ``first_line`` equals
+``next_line``. It then issues the lines after ``max(ahead_line, last_line)`` up to
+``last_line + prefetch_distance``, sets ``ahead_line`` to the larger of the old ``ahead_line`` and
+``last_line + prefetch_distance``, and sets ``next_line`` to ``last_line + 1``. Any other hint
+restarts the state at this hint: valid, ``next_line = last_line + 1``, ``ahead_line = last_line``,
+and no candidate. Lines compare as unsigned 30-bit numbers, so a stream that wraps at 2^30 simply
+restarts.
+
+The stride detector: ``delta = first_line - last_line`` in 30-bit two's complement. When the state
+is valid, ``stride`` is not zero and the sign-extended ``stride`` equals ``delta``, ``confidence``
+rises by one and saturates at 3. Otherwise ``confidence`` becomes 0, and ``stride`` takes
+``delta[15:0]`` when the state is valid and ``delta`` fits in 16 signed bits, or 0 when it is not
+(the first hint after a clear, or a jump too far to be a stride). In every case ``last_line``
+becomes ``first_line`` and the state is valid. When the new ``confidence`` is 2 or more, the
+detector issues ``first_line + stride``. Hints at lines 5, 10, 15 and 20 of a cleared queue thus
+set the stride to 0, then 5, raise the confidence to 1 and then 2, and the fourth hint issues line
+25.
+
+With ``prefetch_enable`` = 0 hints are still accepted and counted and the detectors still update,
+but no candidate is pushed.
+
+Candidate queue and probes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hint's candidates are pushed one per cycle into the 16-entry candidate queue in this order: its
+own lines, the sequential detector's lines in ascending order, then the stride candidate. A
+candidate that finds the queue full is dropped and counted (counter 11). ``hint_ready`` stays low
+until the hint's last candidate has been pushed or dropped, so a hint with *c* candidates holds the
+port for about *c* cycles. The queue does not remove duplicate lines, because a probe for a line
+that is installed or pending is dropped at L2.
+
+The head of the queue sits in the probe register and enters L0 in a slot that the schedule leaves
+to it. It enters only while the free entries, plus the fills in L1 and L2, less the misses and
+probes in L1 and L2, exceed ``prefetch_reserve`` while a demand miss is parked, or exceed 0
+otherwise. Otherwise it waits at the head, so that candidates are not lost while the table is full
+and one is ready to take the entry that the next fill frees. No probe enters during a walk or a
+flush.
+A probe that enters can still be dropped at L2, when a miss ahead of it has taken the entry or its
+line is found installed or pending. Counter 5 counts probe allocations and counter 6 probe drops.
+
+
+Walk and flush
+--------------
+
+The walk clears the tags: in 256 consecutive cycles it writes the tag word 0 to all four ways of
+one set per cycle, and clears that set's pseudo-LRU bits. During its first 64 cycles it also writes
+0 into both detector state words of one queue per cycle. The walk owns every L0 slot while it
+runs, and ``lookup_req_ready``, ``hint_ready`` and ``fill_ready`` are low. ``STATUS.walk_busy`` is
+high from the core reset until the walk has ended, and during a flush's walk.
+
+After a core reset the walk starts as soon as the reset synchronizer releases. The core clears
+its own state as described under *Resets*, and the walk clears the tag and detector macros, which
+have no reset.
+
+A flush is requested from ``tpf_csr`` by a toggle. When the core sees the toggle differ from its
+own copy it takes the request, raises ``flush_busy`` and then:
+
+1. stops new lookups and hints (``lookup_req_ready`` and ``hint_ready`` low from the next decided
+   slot), discards the candidate queue and any hint being expanded, and stops probe allocation;
+2. lets every accepted lookup complete: lookups in the pipeline and in the park buffer still
+   merge, allocate and park, fetches are sent and fills are taken and answered;
+3. waits until no entry is valid, and the park buffer, L0 to L2, the fetch register and the fill
+   register are empty (responses in L3 to L5 have read their data and still go out);
+4. runs the walk;
+5. copies the toggle, lowers ``flush_busy`` and reopens the ports.
+
+A flush that stopped allocations for parked misses would never see the table empty, which is why
+step 2 lets them allocate. The message model checks that a flush always ends.
+
+
+Clocks and the crossing
+-----------------------
+
+``clk`` runs the whole core at 850 MHz (1,176 ps). ``axi_clk`` runs ``tpf_csr`` at 425 MHz
+(2,352 ps). Both come from the same source, and the rising edges of ``axi_clk`` fall on every other
+rising edge of ``clk``. Both trees are built to the same insertion delay, and the sign-off
+configuration declares the clocks related, so every path between them is timed in one ``clk``
+period with no synchronizer.
+
+The ``tpf_csr`` registers drive the core directly (``prefetch_enable``, ``page_shift``,
+``prefetch_distance``, ``prefetch_reserve``), and the read mux in ``tpf_csr`` takes the status
+fields and counter values directly from ``clk`` flops. The flush request crosses as a toggle
+register in ``axi_clk`` that the core compares with its last value in ``clk``, so one write gives
+exactly one flush however many ``clk`` edges see it.
+
+The integration notes limit the skew between ``clk`` and ``axi_clk`` at the block pins to 20 ps.
+The constraints add it to the uncertainty of every path between the two clocks, in both
+directions, on top of the 35 ps setup and 8 ps hold uncertainty.
+
+
+Clock gating
+------------
+
+``tpf_clock_gate`` wraps the ICG cell ``ICGx2_ASAP7_75t_R`` (pins ``ENA``, ``SE``, ``CLK``,
+``GCLK``). A root gate near the clock root serves each group of units:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Group
+     - Enable (besides synchronized reset and walk)
+   * - issue and tag store
+     - a valid operation decided, in the pipeline or parked, a fill in the east register
+   * - miss table
+     - a valid entry, an operation in L1 to L3, the fetch register full
+   * - data store and response
+     - an operation in L1 to L5, a fill staged
+   * - prefetch
+     - a hint registered or in H1 to H3, a candidate queued or being pushed
+   * - counters
+     - an event pulse registered
+
+Every enable is built from registered valids, ORed with the domain's synchronized reset and with
+the walk, so a reset always reaches gated flops and the walk runs with every group open. ``SE`` is
+``scan_en``. The port input registers and their valid flops, the reset synchronizers and the enable
+logic stay on the ungated clock, so no transfer is ever taken into a gated register: a group opens
+one cycle after its input register fills, before the group's first edge needs it. Synthesis adds
+register-level gates below the root gates, and the flow ties their ``SE`` pins to ``scan_en`` too.
+``tpf_csr`` in ``axi_clk`` is small and ungated.
+
+
+Resets
+------
+
+Each reset is asynchronous at the block boundary and enters its domain through ``tpf_reset_sync``,
+two plain flops whose output is an active-high synchronous reset. It asserts two edges after the
+reset input falls and releases two edges after it rises. No flop has an asynchronous set or reset,
+since the approved cell list has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Every ``clk`` flop returns to its reset value: the pipeline, the miss-status entries, the
+       park buffer, the fetch and fill registers, the pseudo-LRU bits, the candidate queue, the
+       hint intake, the flush state and the counters. The ports close. When the synchronizer
+       releases, the walk runs for 256 cycles, and then the ports reopen. ``tpf_csr`` keeps its
+       register values, reads the counters as 0, clears the counter snapshots and the flush toggle,
+       and ignores a flush written meanwhile.
+   * - ``axi_rst_n`` alone
+     - ``tpf_csr`` returns to its reset state and the core sees the register defaults
+       (``prefetch_enable`` 1, ``page_shift`` 12, ``prefetch_distance`` 4, ``prefetch_reserve`` 2).
+       The AXI port takes no transfer until the synchronizer releases. The core keeps running, and
+       since the flush toggle is not cleared, an AXI reset starts no flush and a running flush
+       completes.
+   * - both
+     - Both of the above. The order in which the two synchronizers release is free, and the walk
+       runs with the default register values in either order.
+
+Every reset must stay asserted for at least 8 ``clk`` cycles, which is 4 ``axi_clk`` cycles,
+alone or together. Counted in the slower clock: the first synchronizer flop can miss the edge
+right after the reset falls (one cycle), the two flops take two edges, and the synchronized reset
+then opens the root clock gates through their latches in the low phase before the next edge, which
+resets every flop of the domain (one cycle). That is four ``axi_clk`` cycles. The core reset uses the
+same figure and so has four ``clk`` cycles of margin, and a testbench can drive both resets alike.
+
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - ``clk`` 1,176 ps, ``axi_clk`` 2,352 ps
+   * - ``scan_shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - both 10 ns (100 MHz)
+
+Scan is full: every flop becomes a scan flop (``SDFH``, which has only ``QN``, so chains invert).
+Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``axi_clk``, so no chain mixes the domains, and no
+chain ends on the first flop of a synchronizer. In shift every clock gate is held open by ``SE`` =
+``scan_en``. ``test_mode`` is a constant for the constraints and drives nothing inside the block.
+The scan ports stand in the RTL with ``scan_out`` tied low until insertion.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 20 16 36
+
+   * - Use
+     - Count
+     - Kit macro
+     - Size (um)
+     - Word
+   * - Data, one per way
+     - 4
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - the 256-bit line
+   * - Tags, one per way
+     - 4
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - {valid, key[31:0], line[29:0], 0}
+   * - Sequential and stride state
+     - 2
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - see *Detectors*
+   * - Waiter lists
+     - 1
+     - ``fakeregfile_32x46``
+     - 6.08 x 16.8
+     - slot *s* in [10*s* +: 10] = {tag[7:0], word[1:0]} for *s* = 0 to 3, queue in [45:40]
+
+The set index of a line is ``line[7:0] ^ line[15:8] ^ key[7:0]``, so the tag stores the whole line
+and key and the compare is 62 bits wide.
+
+The macros sit behind two wrappers. ``tpf_sram_1rw`` holds a ``fakeram`` macro: at a clock edge with
+``ce_in`` high it writes ``wd_in`` over the word when ``we_in`` is high and otherwise loads ``rd_out``
+from the word, and ``rd_out`` holds its value at every other edge, writes included.
+``tpf_sram_1r1w`` holds a ``fakeregfile`` macro with ``rclk`` and ``wclk`` both on the group clock: a
+read loads ``rdata_out`` with the old word when the same address is written at that edge, and a write
+merges ``wdata_in`` under ``wmask_in``. We wrote our own simulation models with the kit's pin names,
+because the kit's ``fakeregfile`` models have the wrong ports and its ``fakeram`` models OR their
+writes into the old word.
+
+The kit views are typical only. Clock to output is about 220 ps and setup about 50 ps, and timing
+that rests on them is an estimate that carries a 10% derate. Each macro output therefore goes
+straight into a short cone and a register: about 240 ps of the 1,176 ps period is gone at the macro
+pin. Every macro has its pins on its left edge in M4, so it is placed R0 or MX (pins west) or MY or
+R180 (pins east), never turned by 90 degrees.
+
+
+Size and throughput
+-------------------
+
+The block is planned at about 50,000 instances, counted as placed standard cells in the routed
+block without fill, decap or taps, and 11 macros. ``MISS_ENTRIES`` is set after the first synthesis,
+within 24 to 32, to come nearest that count. An entry costs about 180 cells (63 compare flops, the
+62-bit comparator and its share of the reduction, the count and state bits and their write
+enables), so the parameter moves the count by only about 1,500. If the count misses 50,000 by more,
+the planned size is corrected and nothing is padded or cut. The routed-to-synthesized ratio is
+taken from a trial run after the clock tree and hold repair, because the approved list has no delay
+cells and hold buffers are many.
+
+Each entry carries four translations per host read, of 1 us (850 cycles from the fetch sampled to
+the fill sampled). Its turnaround beyond the read, counted from the fill sampled at edge 0 to the
+next fetch from the same entry sampled:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles
+   * - east-edge register to the fill's L0 (slot decided two ahead)
+     - 2
+   * - fill L0 to the release in its L2
+     - 2
+   * - probe in slot *f* + 1 allocates at L2, one cycle after the release
+     - 1
+   * - allocation to ``fetch_valid`` (fetch register)
+     - 1
+   * - ``fetch_valid`` to the edge that samples the fetch
+     - 1
+   * - total
+     - 7
+
+A turnaround of zero would need the next fetch in the cycle its fill arrives, which the registered
+ports exclude, since 650 ps in plus 650 ps out is more than the period. The sustained rate per entry
+is therefore 4 x 850 / (850 + 7) = 3.967 translations per microsecond, 127 M/s at 32 entries, and
+3.963 when the probe rides the first wake-up slot (eight cycles). The goal is 3.96. The rate holds
+only while a probe or demand miss is ready for every released entry, which the hint-driven workload
+provides. A parked miss re-enters in slot *f* + 1 like a probe, so a release that goes to it has the
+same turnaround. The margin is small: a probe that enters only to be dropped (its line already
+pending or installed) takes a slot and no entry, and a parked demand miss holds probes back by
+``prefetch_reserve``.
+
+Back-to-back hits run at one lookup per cycle with a latency of six cycles. The testbench's
+sustained-workload run (``+test=workload``) measured 126.77 translations per microsecond with 32
+entries (3.962 per entry), one lookup per cycle over its window of back-to-back hits and a largest
+hit latency of six cycles, on the RTL as first completed. Its rate depends on how far the hints run
+ahead: with one hinted line every 25 cycles instead of 24 it measured 3.949.
+
+
+Floorplan
+---------
+
+The outline is a rectangle with a 4:3 aspect, long side east-west, at 52% starting utilization
+with the macros included, and it is fixed at RTL freeze. With 14,551 um2 of macros and about 7,000
+um2 of synthesized cells that is about 41,400 um2, or 234 x 176 um. The synthesized area replaces
+the estimate when the first synthesis has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macros
+     - Count
+     - Each (um2)
+     - Total (um2)
+   * - ``fakeram7_256x256``
+     - 4
+     - 2,793.0
+     - 11,172.0
+   * - ``fakeram_256x64``
+     - 4
+     - 702.2
+     - 2,809.0
+   * - ``fakeregfile_64x64``
+     - 2
+     - 234.1
+     - 468.2
+   * - ``fakeregfile_32x46``
+     - 1
+     - 102.1
+     - 102.1
+   * - total
+     - 11
+     - 
+     - 14,551.3
+
+The data flow sets the arrangement. The four data macros form one row flush with the south edge, as
+two pairs that face each other across a logic channel (D0 MY, D1 R0, D2 MY, D3 R0). Each channel
+holds the word select for its two macros and the fill staging and write drivers, so only 64 bits
+per macro leave it. The tag cluster sits at the west end of that row, close to the lookup pins:
+two columns of two macros (MY to the west, R0 to the east) face one compare channel, so that all
+four tags meet at one comparator. Its height, 2 x 42.0 um, matches the data row's 84.0 um.
+
+Across the 234 um width the row holds 166.4 um of macros (4 x 33.25 + 2 x 16.72), three channels
+(the tag compare channel and the two pair channels) of 14 um or more, and two places where macro
+backs meet (the tag cluster against D0, and D1 against D2). Backs are abutted with their 2 um
+halos, since a gap narrower than 14 um would hold rows without taps. With 14 um channels that
+leaves about 18 um at the east end of the row, which is wider than 14 um and holds the fill port
+register and its staging towards the east pins. Channel mouths get soft blockages, so the placer
+keeps them for the channel's own logic.
+
+Above the row, 92 um remain. The miss-status table sits north of the tag cluster and the west pair,
+with the waiter macro on the north edge above it. The detectors and their two macros sit at the
+north-west by the hint pins, the fetch and fill registers at the east edge above the data row, and
+``tpf_csr`` at the north-east by the AXI pins. The fill bus runs west from the east edge along the
+top of the data row and drops into both pair channels.
+
+Pins: ``lookup_*`` on the west edge, ``hint_*`` on the west half of the north edge, ``fetch_*`` on
+the upper half and ``fill_*`` on the lower half of the east edge, ``s_axi_*`` on the east half of the
+north edge, clocks at the centre of the north edge, and resets, scan and test on the north edge.
+
+The power grid runs M1 and M2 rails, M5 and M6 straps, sparse M7 straps, and M8 and M9 straps, with
+the supply pins on M9. Macros get M5 straps over their M4 pins. Signals use M2 to M7, and M8 and M9
+carry power only. The top feeds the M9 straps at its bumps: 16 um pads, VDD and VSS each on a 50 um
+grid, the two grids offset by 25 um. IR drop is judged with several feed points on the straps under
+each pad, never with every strap fed along its length. At full load we expect about 21 mW in the
+macros (4 x 3 + 4 x 1.5 + 3 x 1 mW) and about 30 mW in cells, 1.24 W/mm2 over 0.041 mm2. Scaled from
+the kit's 2.7% at 1.6 W/mm2, a single feed point per bump would read about 2.1% against the 2% limit,
+so the M8 and M9 straps are sized for 1.5%. These are estimates until the IR run after the first
+route.
+
+
+Protocol models
+---------------
+
+The miss handling was model-checked with rumur before the RTL, with two Murphi models in
+``model/murphi``. ``make model`` generates each checker, compiles it with ``-O2 -mcx16``, runs it
+on two threads with a five-minute limit, and judges the result. Both models check ownership (one
+entry per line, one way per line, no allocation for a line that is installed, no entry overwritten
+while pending), data (every response carries the line that its lookup asked for, or the error of
+that line's fill), order (the three pipeline rules above, and every merged lookup is in the waiter
+word that its fill reads) and deadlock (from every reachable state, a state with no lookup
+outstanding and no flush running can be reached). Cover properties name the collisions that each
+run must reach, and a cover that is not reached fails the run.
+
+The message model (``tpf_messages.m``) has the ATU, prefetch probes, the tag stage, the miss-status
+table, the park buffer, the host read engine with its fetches and fills (stray and erred ones
+included), the east register and the flush. Operations pass from the tag stage to the table through
+one ordered queue, as they do through L0 to L2, and each table step (merge, allocate, park, fill,
+release with its wake-ups) is atomic. A message that a state does not expect stops the run.
+
+The pipeline model (``tpf_pipeline.m``) steps L0 to L5 once per rule, one rule per ``clk`` edge,
+with the tags, the data, the miss-status entries and their select register, the waiter macro with
+its masked writes, the waiter count, the park buffer with its flags, the east register, the
+two-ahead schedule with the park rule, the wake-up register and the waiter word. It has only the
+stalls and bypasses stated here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Size or choice
+     - Value and reason
+   * - lines, ways
+     - 2 lines in one set, 2 ways. The victim way is chosen freely at every fill, which covers every
+       pseudo-LRU state and lets a fill evict the other line.
+   * - entries
+     - 2 (and 1 in a second run, so that misses park for want of an entry). The message model has
+       3 lines and 2 entries.
+   * - waiter list, wake-up slots
+     - 2 waiters and 2 wake-up slots, so fills are 4 slots apart instead of 6.
+   * - lookups outstanding
+     - 3, which is the fewest that fills a waiter list of 2 and parks the next.
+   * - park buffer
+     - 4 slots (3 with one entry). The ready rule is the specified one with this depth.
+   * - ``prefetch_reserve``
+     - 1.
+   * - host
+     - A fill may come at any edge after its fetch, erred or not, and a stray fill may come at any
+       edge. The pipeline model takes the fetch as sampled at the allocation edge, and sets the
+       requested bit one edge later as the design does.
+   * - tags of lookups
+     - Not modelled. A lookup is known by its line, and the ATU's count of outstanding lookups
+       stands for its tags.
+   * - L4 and L5
+     - Responses are checked as they leave L3, because L4 and L5 only carry them to the port. The
+       fill's waiter word is captured at L4 as specified.
+   * - probes
+     - Any line in any slot that a probe may ride, without the holding rule of the candidate queue,
+       so the model allows more probes than the design sends.
+
+The models leave out the walk and reset (the pipeline model also leaves out the flush), the hint
+side and its detectors, the fetch register and its picker, the counters, the registers and the
+clock crossing. The pseudo-LRU bits and the response port timing are covered by the testbench.
+
+Results of ``make model`` (rumur 2025.02.02, two threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Run
+     - States, time
+     - Result
+   * - ``pipeline``
+     - 951,775, 85 s
+     - No error. Every cover reached.
+   * - ``pipeline_one_entry``
+     - 166,821, 10 s
+     - No error. Every cover reached.
+   * - ``messages``
+     - 588,242, 16 s
+     - No error. Every cover reached.
+   * - ``pipeline_plan_wake``
+     - 58,245, 1 s
+     - Counterexample, as expected: waiters beyond the reserved wake-up slots.
+   * - ``pipeline_plan_select``
+     - 181, 0 s
+     - Counterexample, as expected: allocation overwrites a pending entry.
+   * - ``pipeline_plan_park``
+     - 3,491, 0 s
+     - Counterexample, as expected: park buffer overflow.
+   * - ``messages_plan_flush``
+     - 606,814, 24 s
+     - Counterexample, as expected: a flush that never ends, and lookups never answered.
+
+The state counts of the runs that stop at a counterexample vary between runs with the two threads.
+Their traces are the shortest ones. The four runs named ``plan`` put back one rule of the plan's
+first schedule each, and the target passes only when each of them fails with its own
+counterexample:
+
+1. Wake-up slots counted when the fill is scheduled (R1). A probe allocates entry 0 for line 1 in
+   cycle 3. Lookups to line 1 are sampled at edges 2 and 4 and merge into it. The fill of entry 0 is
+   sampled at edge 5, and in cycle 5 the count reads 1, so the fill in slot 7 gets one wake-up slot.
+   The lookup sampled at edge 4 merges at its L2 in cycle 6, after the count was taken, and is never
+   answered.
+2. One free entry chosen from the valid bits of the cycle (R3). A probe to line 1 in slot 2 and a
+   lookup to line 0 in slot 3 both miss. The probe allocates entry 0 in cycle 4, the select still
+   names entry 0 in cycle 5, and the lookup overwrites it.
+3. Lookups taken while the park buffer is not full (S1). A probe takes the only entry. Lookups to
+   another line are sampled at edges 2, 4 and 5, because nothing is parked when their slots are
+   decided, and the third finds both park slots taken.
+4. Flush that stops every allocation (R7). A flush arrives while both entries are pending, misses
+   are in the pipeline and one is parked. The fills release the entries, but the misses may no
+   longer allocate, so they park and stay parked. The table empties and the park buffer does not,
+   so the walk never starts and the lookups are never answered.
+
+The first run of the message model found that a stray fill, taken into the east register just
+before the fetch of the same id, passed the stray check once that fetch set the requested bit, and
+installed data for a line that was never fetched. The check therefore judges a fill only by
+fetches sampled before it: the requested bit is set one edge after the fetch is sampled, as stated
+under *Fills and wake-ups*, and both models now work that way.
+
+Other decisions that the models forced or confirmed:
+
+- A parked miss re-enters behind a fill that is scheduled, not after a release has been seen, so
+  that it can take slot *f* + 1. The flag that a miss gets when it parks while such a fill is still
+  on its way is needed: without it the miss can wait for a fill that never comes. At the one-entry
+  size, a run with that flag left clear and a run with no flags at all both fail the liveness check
+  (run by hand, not part of ``make model``).
+- The wake-up register is loaded at the fill's L2, not its L0, because the next fill's L0 (slot
+  *f* + 6) comes before the last wake-up's L2 (cycle *f* + 7).
+- The model clears a waiter word when the fill reads it, one cycle after the release, which shows
+  that no allocation of the released entry writes the word before that read.
+- The model re-enters parked misses in order of slot index where the design takes the oldest. The
+  order changes no checked property.
