@@ -83,6 +83,7 @@
   "flow": {
     "config": "flow/lowland_tpf/setup.tcl",
     "sdc": [
+      "flow/sdc/func.sdc",
       "flow/sdc/lowland_tpf.sdc"
     ]
   },

@@ -5,17 +5,24 @@ design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/lowland_tpf/synth/lowland_tpf.v"
+synth = "build/lowland_tpf/synth.v"
 odb = "build/lowland_tpf/final/lowland_tpf.odb"
 gds = "build/lowland_tpf/final/lowland_tpf.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/lowland_tpf.sdc", "flow/sdc/func.sdc"]
+sdc = ["flow/sdc/func.sdc", "flow/sdc/lowland_tpf.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc = ["flow/sdc/lowland_tpf.sdc", "flow/sdc/scan_shift.sdc"]
+sdc = ["flow/sdc/scan_shift.sdc", "flow/sdc/lowland_tpf.sdc"]
+
+# Scan ports in functional mode are held quiet, and get the north-edge hint budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
 
 # Memories: the kit's views with our own behavioural models
 [[macro]]

@@ -1,0 +1,63 @@
+# lowland_tpf flow settings by stage
+
+set design lowland_tpf
+set build_dir build/$design
+set cells_dir build/cells
+set thread_count 8
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+
+# Libraries
+# The SRAM macros have a typical view only, which every corner reads.
+set macro_masters {fakeram7_256x256 fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46}
+set macro_liberty [lmap master $macro_masters {string cat $kit_dir/lib/NLDM/$master.lib}]
+set macro_lef [lmap master $macro_masters {string cat $kit_dir/lef/$master.lef}]
+
+# Synthesis
+set rtl_files [concat rtl/tpf_pkg.sv [lsort [lsearch -all -inline -not [glob rtl/*.sv] rtl/tpf_pkg.sv]]]
+set synth_period 1176
+set synth_flavours {L R}
+set flop_cell DFFHQNx1_ASAP7_75t_L
+set scan_flop_cell SDFHx1_ASAP7_75t_L
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set clock_gate_min_flops 8
+set tie_low_cell {TIELOx1_ASAP7_75t_L L}
+set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect 0.75
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo 2.0
+set macro_gap_min 14.0
+set channel_width 14.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set grid_rail_width 0.018
+set grid_m5_width 0.12
+set grid_m5_pitch 5.4
+set grid_m6_width 0.288
+set grid_m6_pitch 5.4
+set grid_m7_width 0.544
+set grid_m7_pitch 43.2
+set grid_m8_width 2.0
+set grid_m9_width 2.0
+set bump_pitch 50.0
+set bump_offset 25.0
+
+# Placement
+set place_corners {slow}
+set place_density 0.62
+set place_flavours {L R}
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# Scan
+set scan_enable_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set scan_enable_fanout 24
+set scan_chains_clk 7
+set scan_chains_axi_clk 1
+set synchronizer_inputs {rst_n axi_rst_n}

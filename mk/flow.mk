@@ -1,0 +1,76 @@
+# lowland_tpf physical flow: approved cells, synthesis, floorplan and placement
+#
+# A stage runs again only when the content of one of its inputs changes: each stage has a hash file
+# that is rewritten only when the hashes of its inputs differ, and make compares against that file.
+
+DESIGN := lowland_tpf
+BUILD := build/$(DESIGN)
+CELLS := build/cells
+THREADS := 8
+OPENROAD := openroad -no_splash -exit -threads $(THREADS)
+YOSYS := yosys
+PYTHON_EXE ?= python3
+export FLOW_HOME
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+COMMON_INPUTS := flow/lowland_tpf/setup.tcl flow/lib/common.tcl $(CELLS)/cells.tcl
+OPENROAD_INPUTS := $(COMMON_INPUTS) flow/lib/openroad.tcl flow/sdc/lowland_tpf.sdc
+
+INPUTS_cells := flow/cells/approved.tcl
+INPUTS_synth := $(COMMON_INPUTS) flow/stages/synth.tcl $(RTL_FILES)
+INPUTS_floorplan := $(OPENROAD_INPUTS) $(BUILD)/synth.v flow/stages/floorplan.tcl \
+  flow/lowland_tpf/floorplan.tcl flow/lowland_tpf/pins.tcl flow/lowland_tpf/power.tcl
+INPUTS_place := $(OPENROAD_INPUTS) $(BUILD)/floorplan.odb flow/stages/place.tcl flow/lib/scan.tcl \
+  flow/lowland_tpf/pins.tcl
+
+.PHONY: cells synth floorplan place ci-flow check-floorplan FORCE
+
+cells: $(CELLS)/cells.tcl
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/place.odb
+
+# Input hashes
+define hash_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$(basename $(@F))) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(CELLS)/cells.hash: FORCE
+	$(hash_inputs)
+
+$(BUILD)/%.hash: FORCE
+	$(hash_inputs)
+
+# A stage's inputs are brought up to date before they are hashed
+$(BUILD)/synth.hash: | $(CELLS)/cells.tcl
+$(BUILD)/floorplan.hash: $(BUILD)/synth.v
+$(BUILD)/place.hash: $(BUILD)/floorplan.odb
+
+# Approved cell list and run-time Liberty
+$(CELLS)/cells.tcl: $(CELLS)/cells.hash
+	tclsh flow/cells/approved.tcl $(CELLS) > $(CELLS)/approved.log 2>&1 || (tail -20 $(CELLS)/approved.log; exit 1)
+	@tail -2 $(CELLS)/approved.log
+
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	$(YOSYS) -c flow/stages/synth.tcl > $(BUILD)/synth.log 2>&1 || (tail -30 $(BUILD)/synth.log; exit 1)
+	@grep -A2 "Chip area" $(BUILD)/synth.log
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash
+	$(OPENROAD) flow/stages/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -30 $(BUILD)/floorplan.log; exit 1)
+
+$(BUILD)/place.odb: $(BUILD)/place.hash
+	$(OPENROAD) flow/stages/place.tcl > $(BUILD)/place.log 2>&1 || (tail -30 $(BUILD)/place.log; exit 1)
+	@grep -E "^(cells all|cells flop|core_area|utilization|flow_|func_)" $(BUILD)/reports/place.txt
+	$(PYTHON_EXE) flow/stages/layout_image.py $(BUILD)/place.def $(BUILD)/place.lefs $(BUILD)/place.png
+
+# CI: synthesis through placement, the flow's own checks, then the floorplan and scan targets
+check-floorplan: $(BUILD)/place.odb
+	CHECK_FLOORPLAN_DB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+	@grep -q "^check_floorplan: PASS" $(BUILD)/check_floorplan.log
+
+ci-flow: $(BUILD)/place.odb
+	$(OPENROAD) flow/stages/checks.tcl 2>&1 | tee $(BUILD)/checks.log
+	@grep -q "^checks: PASS" $(BUILD)/checks.log
+	$(MAKE) -f mk/flow.mk check-floorplan
