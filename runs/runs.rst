@@ -1,0 +1,40 @@
+Runs of lowland_tpf
+===================
+
+Each row is one flow run that decided something. Slack is at the SS corner in the functional mode
+with 5% OCV and 35 ps setup uncertainty. Clocks are ideal before the clock stage. Hold is at FF
+after the clock stage. Area is the standard-cell area without taps, fill or macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - `place_1 <place_1.rst>`_
+     - RTL 7a74ecb, flow 9d60fc6 before the cell-list correction
+     - placement, scan_en as placed by repair
+     - -1,271
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - 43,717
+   * - `place_2 <place_1.rst>`_
+     - same, planned scan_en tree
+     - placement
+     - -101
+     - -5.59
+     - not run
+     - 0 (trial global route)
+     - not run
+     - 6,360
+     - 43,717
