@@ -19,7 +19,7 @@ after the clock stage. Area is the standard-cell area without taps, fill or macr
      - Area (um2)
      - Cells
    * - `place_1 <place_1.rst>`_
-     - RTL 7a74ecb, flow 9d60fc6 before the cell-list correction
+     - RTL 7a74ecb, flow 9d60fc6 with the earlier cell list (every xpNN removed)
      - placement, scan_en as placed by repair
      - -1,271
      - not read
