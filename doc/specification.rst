@@ -327,7 +327,7 @@ see each other: the second finds the entry that the first allocated at the edge 
      - dropped
    * - no match, an entry may be taken
      - allocate: count 1, waiter slot 0 written at L3
-     - allocate: count 0, queue written at L3
+     - allocate: count 0
    * - no match, no entry may be taken
      - park
      - dropped
@@ -350,9 +350,9 @@ the free count.
 
 A merge or demand allocation writes its own waiter slot ({tag, word} in bits [10*s +: 10], with
 *s* the old count) through the macro's write mask at L3. The waiter list is never read back and
-rewritten, so merges in back-to-back cycles cannot lose each other. A probe allocation writes the
-queue field [45:40] of the word. The queue field records which send queue caused the fetch and is
-not used by any function that the ports show.
+rewritten, so merges in back-to-back cycles cannot lose each other. A probe allocation writes
+nothing. Bits [45:40] of the word are spare: no write sets their mask bits, and no wake-up reads
+them.
 
 Fetch issue
 ~~~~~~~~~~~
@@ -427,8 +427,8 @@ the pages are 0x12345 to 0x12348 and the lines 0x48D1 to 0x48D2. A hint with ``l
 accepted and counted, produces no candidate and leaves the detectors unchanged.
 
 The hint's own candidates are its lines from ``first_line`` upward, at most eight, that is
-``min(8, last_line - first_line + 1)`` lines in 30-bit arithmetic. Every candidate carries
-``hint_key`` and ``hint_queue``.
+``min(8, last_line - first_line + 1)`` lines in 30-bit arithmetic. A sequential hint leaves out
+those that its queue has already issued (see *Detectors*). Every candidate carries ``hint_key``.
 
 Detectors
 ~~~~~~~~~
@@ -459,6 +459,15 @@ The sequential detector: a hint is sequential when the state is valid and ``firs
 restarts the state at this hint: valid, ``next_line = last_line + 1``, ``ahead_line = last_line``,
 and no candidate. Lines compare as unsigned 30-bit numbers, so a stream that wraps at 2^30 simply
 restarts.
+
+A sequential hint also leaves out its own lines up to ``ahead_line``, because the runs of the
+earlier hints to its queue issued them already. Its own candidates then start at ``ahead_line + 1``,
+and their number falls by ``ahead_line - first_line + 1`` (0 to 15, since a valid state never has
+``ahead_line`` more than 15 lines past ``next_line - 1``), down to none. For example, with
+``prefetch_distance`` = 4 and hints of four lines to a cleared queue, the hint for lines 0 to 3
+restarts the state with ``ahead_line`` = 3 and issues its own four lines. The hint for lines 4 to 7
+is sequential, issues its own four lines and then 8 to 11, and sets ``ahead_line`` to 11. The hint
+for lines 8 to 11 leaves out all four of its own lines and issues 12 to 15 only.
 
 The stride detector: ``delta = first_line - last_line`` in 30-bit two's complement. When the state
 is valid, ``stride`` is not zero and the sign-extended ``stride`` equals ``delta``, ``confidence``
@@ -668,7 +677,7 @@ Memories
      - 1
      - ``fakeregfile_32x46``
      - 6.08 x 16.8
-     - slot *s* in [10*s* +: 10] = {tag[7:0], word[1:0]} for *s* = 0 to 3, queue in [45:40]
+     - slot *s* in [10*s* +: 10] = {tag[7:0], word[1:0]} for *s* = 0 to 3, [45:40] spare
 
 The set index of a line is ``line[7:0] ^ line[15:8] ^ key[7:0]``, so the tag stores the whole line
 and key and the compare is 62 bits wide.

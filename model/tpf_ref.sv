@@ -84,6 +84,14 @@ package tpf_ref_pkg;
     bit late_reported;
   } lookup_t;
 
+  // an answered lookup, for the tests that look at single cases
+  typedef struct {
+    logic [31:0] key;
+    logic [31:0] page;
+    longint accepted;
+    longint answered;
+  } answer_t;
+
   // miss-status entry as seen from the ports
   typedef struct {
     bit certain;
@@ -120,6 +128,7 @@ package tpf_ref_pkg;
     bit hit;
     int set;
     line_id_t line;
+    int way;
     bit error;
   } tag_event_t;
 
@@ -167,7 +176,6 @@ package tpf_ref_pkg;
     longint error_slots[line_id_t][$];
     longint error_slots_low[line_id_t][$];
     int set_good_lines[int][line_id_t];
-    bit set_error[int];
     line_id_t set_last_line[int];
     longint set_last_slot[int];
     longint set_previous_slot[int];
@@ -195,14 +203,21 @@ package tpf_ref_pkg;
     // event counts since the last core reset
     longint count[COUNTERS];
     bit outcomes_exact;
+    longint unknown_outcomes;
     longint fetches;
     longint good_fills;
 
     // coverage
     longint fetched_lines[line_id_t];
+    longint last_hit_at[int];
+    longint previous_hit_at[int];
+    int fills_behind_hit[4];
     int merges_ahead[int];
     int slot_merges[longint];
     int late_merge_fills;
+
+    // answered lookups
+    answer_t answers[$];
 
     // figures
     int max_hit_latency;
@@ -262,7 +277,6 @@ package tpf_ref_pkg;
       error_slots.delete();
       error_slots_low.delete();
       set_good_lines.delete();
-      set_error.delete();
       set_last_line.delete();
       set_last_slot.delete();
       set_previous_slot.delete();
@@ -274,6 +288,8 @@ package tpf_ref_pkg;
       set_unknown.delete();
       tag_events.delete();
       events_applied = 0;
+      last_hit_at.delete();
+      previous_hit_at.delete();
     endfunction
 
     function void flush_done(input longint now);
@@ -304,7 +320,8 @@ package tpf_ref_pkg;
     endfunction
 
     // Fills change the tags at the edge that ends their L0. A hit changes the pseudo-LRU bits so that
-    // a fill two or more slots behind it sees the change and a fill one slot behind does not.
+    // a fill two or more slots behind it sees the change and a fill one slot behind does not. A hit
+    // touches the way it found at its L1, even when that fill has just replaced the line there.
     function void apply_tag_events(input longint t);
       tag_event_t e;
       int way;
@@ -316,11 +333,15 @@ package tpf_ref_pkg;
           continue;
         state = plru.exists(e.set) ? plru[e.set] : 3'b000;
         if (e.hit) begin
-          if (tag_way.exists(e.line))
-            plru[e.set] = plru_touch(state, tag_way[e.line]);
-          else
-            set_unknown[e.set] = 1;
+          plru[e.set] = plru_touch(state, e.way);
+          if (last_hit_at.exists(e.set))
+            previous_hit_at[e.set] = last_hit_at[e.set];
+          last_hit_at[e.set] = e.at;
         end else if (!e.error) begin
+          for (int d = 2; d <= 3; d++)
+            if ((last_hit_at.exists(e.set) && last_hit_at[e.set] == e.at + 1 - d) ||
+                (previous_hit_at.exists(e.set) && previous_hit_at[e.set] == e.at + 1 - d))
+              fills_behind_hit[d]++;
           way = plru_victim(state);
           if (tag_line.exists(4 * e.set + way)) begin
             tag_way.delete(tag_line[4 * e.set + way]);
@@ -335,9 +356,9 @@ package tpf_ref_pkg;
     endfunction
 
     // A line is surely installed at slot t when its good fill took a slot before t and no fill can
-    // have evicted it since: either its set has had at most two good lines and no erred fill this
-    // epoch (pseudo-LRU never evicts one of the two most recently used ways), or no other good
-    // fill has taken a slot in its set since.
+    // have evicted it since: either its set has had at most two good lines this epoch (pseudo-LRU
+    // never evicts one of the two most recently used ways, and an erred fill touches nothing), or
+    // no other good fill has taken a slot in its set since.
     function bit surely_installed(input logic [31:0] key, input logic [29:0] line, input longint t);
       line_id_t id;
       int set;
@@ -356,7 +377,7 @@ package tpf_ref_pkg;
       if (slot >= t)
         return 0;
       if (set_good_lines.exists(set))
-        if (set_good_lines[set].size() <= 2 && !set_error.exists(set))
+        if (set_good_lines[set].size() <= 2)
           return 1;
       if (set_last_line.exists(set)) begin
         if (set_last_line[set] == id)
@@ -452,7 +473,7 @@ package tpf_ref_pkg;
         lookup.outcome = OUTCOME_HIT;
         lookup.expected = now + HIT_CYCLES;
         if (exact(int'(set_of(key, line))))
-          add_tag_event('{at: now + 1, hit: 1, set: int'(set_of(key, line)), line: id, error: 0});
+          add_tag_event('{at: now + 1, hit: 1, set: int'(set_of(key, line)), line: id, way: tag_way[id], error: 0});
       end else if (!maybe_installed(key, line, now) && candidates.size() == 0 && parked_possible == 0 &&
                    entries_in_use(now) < miss_entries) begin
         lookup.outcome = OUTCOME_WAIT;
@@ -475,7 +496,10 @@ package tpf_ref_pkg;
             count[COUNT_MISSES]++;
           else
             count[COUNT_MERGES]++;
-        default: outcomes_exact = 0;
+        default: begin
+          outcomes_exact = 0;
+          unknown_outcomes++;
+        end
       endcase
       if (lookup.outcome == OUTCOME_PARK || lookup.outcome == OUTCOME_UNKNOWN) begin
         parked_possible++;
@@ -506,6 +530,7 @@ package tpf_ref_pkg;
       latency = now - lookup.accepted;
       if (lookup.outcome == OUTCOME_PARK || lookup.outcome == OUTCOME_UNKNOWN)
         parked_possible--;
+      answers.push_back('{key: lookup.key, page: lookup.page, accepted: lookup.accepted, answered: now});
 
       // data
       if (error && entry != 0)
@@ -571,6 +596,14 @@ package tpf_ref_pkg;
       if (entries.exists(id) && latency == HIT_CYCLES)
         if (!entries[id].certain && !entries[id].fetched && !entries[id].filled && !line_outstanding(id))
           entries.delete(id);
+    endfunction
+
+    // Edge at which the lookup of key and page accepted at edge accepted was answered, or -1.
+    function longint answer_edge(input logic [31:0] key, input logic [31:0] page, input longint accepted);
+      foreach (answers[k])
+        if (answers[k].key == key && answers[k].page == page && answers[k].accepted == accepted)
+          return answers[k].answered;
+      return -1;
     endfunction
 
     function bit line_outstanding(input line_id_t id);
@@ -688,14 +721,13 @@ package tpf_ref_pkg;
         end
 
       if (slot_low == slot_high)
-        add_tag_event('{at: slot_low, hit: 0, set: set, line: lid, error: error});
+        add_tag_event('{at: slot_low, hit: 0, set: set, line: lid, way: -1, error: error});
       else
         set_unknown[set] = 1;
 
       if (error) begin
         error_slots[lid].push_back(slot_high);
         error_slots_low[lid].push_back(slot_low);
-        set_error[set] = 1;
       end else begin
         good_slot[lid] = slot_high;
         good_slot_low[lid] = slot_low;
@@ -737,6 +769,8 @@ package tpf_ref_pkg;
       logic [29:0] to_line;
       logic [29:0] delta;
       logic [29:0] lines;
+      logic [29:0] skipped;
+      bit sequential;
       detector_t state;
       count[COUNT_HINTS]++;
       if (length == 0)
@@ -747,18 +781,21 @@ package tpf_ref_pkg;
       first_line = first_page[31:2];
       last_line = last_page[31:2];
 
-      // lines of the hint itself
-      lines = last_line - first_line + 30'd1;
-      for (int k = 0; k < CANDIDATE_LINES && 30'(k) < lines; k++)
-        add_candidate(key, first_line + 30'(k));
-
       if (detectors.exists(queue))
         state = detectors[queue];
       else
         state = '{seq_valid: 0, next_line: 0, ahead_line: 0, stride_valid: 0, last_line: 0, stride: 0, confidence: 0};
+      sequential = state.seq_valid && first_line == state.next_line;
+
+      // lines of the hint itself; a sequential hint skips those up to ahead_line, issued already
+      lines = last_line - first_line + 30'd1;
+      skipped = sequential ? state.ahead_line - first_line + 30'd1 : 30'd0;
+      for (int k = 0; k < CANDIDATE_LINES && 30'(k) < lines; k++)
+        if (30'(k) >= skipped)
+          add_candidate(key, first_line + 30'(k));
 
       // sequential detector
-      if (state.seq_valid && first_line == state.next_line) begin
+      if (sequential) begin
         from_line = state.ahead_line > last_line ? state.ahead_line : last_line;
         to_line = last_line + 30'(prefetch_distance);
         for (logic [29:0] l = from_line + 1; l <= to_line && l != 0; l++)
@@ -770,13 +807,16 @@ package tpf_ref_pkg;
       state.seq_valid = 1;
       state.next_line = last_line + 1;
 
-      // stride detector
+      // stride detector: a cleared state or a jump beyond 16 signed bits leaves stride 0
       delta = first_line - state.last_line;
       if (state.stride_valid && state.stride != 0 && delta == {{14{state.stride[15]}}, state.stride}) begin
         if (state.confidence < 3)
           state.confidence++;
       end else begin
-        state.stride = delta[15:0];
+        if (state.stride_valid && delta == {{14{delta[15]}}, delta[15:0]})
+          state.stride = delta[15:0];
+        else
+          state.stride = 0;
         state.confidence = 0;
       end
       state.stride_valid = 1;
@@ -853,9 +893,12 @@ package tpf_ref_pkg;
         if (lookups[tag].late_reported)
           continue;
         if (lookups[tag].expected != 0 && now > lookups[tag].expected) begin
-          fail(now, $sformatf("tag %0d key %h page %h: no response at edge %0d (%s)", tag, lookups[tag].key,
-                              lookups[tag].page, lookups[tag].expected,
-                              lookups[tag].outcome == OUTCOME_HIT ? "hit" : "wake-up"));
+          if (lookups[tag].outcome == OUTCOME_HIT)
+            fail(now, $sformatf("tag %0d key %h page %h: no hit response at edge %0d", tag, lookups[tag].key,
+                                lookups[tag].page, lookups[tag].expected));
+          else
+            fail(now, $sformatf("tag %0d key %h page %h: no wake-up response at edge %0d", tag, lookups[tag].key,
+                                lookups[tag].page, lookups[tag].expected));
           lookups[tag].late_reported = 1;
         end else if (now - lookups[tag].accepted > LOOKUP_AGE_LIMIT) begin
           fail(now, $sformatf("tag %0d key %h page %h: unanswered after %0d cycles", tag, lookups[tag].key,

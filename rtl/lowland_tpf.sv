@@ -105,8 +105,13 @@ module lowland_tpf
   logic                        probe_valid;
   logic [KEY_BITS-1:0]         probe_key;
   logic [LINE_BITS-1:0]        probe_line;
-  logic [QUEUE_BITS-1:0]       probe_queue;
   logic                        probe_pop;
+  logic                        plan_fill;
+  logic [SET_BITS-1:0]         plan_fill_set;
+  logic [15:0]                 plan_fill_set_high;
+  logic [15:0]                 plan_fill_set_low;
+  logic [KEY_BITS-1:0]         plan_fill_key;
+  logic [LINE_BITS-1:0]        plan_fill_line;
   logic                        l0_read;
   logic                        l0_lookup;
   logic                        l0_fill;
@@ -114,8 +119,7 @@ module lowland_tpf
   logic                        l0_walk;
   logic [SET_BITS-1:0]         l0_walk_set;
   logic [SET_BITS-1:0]         l0_fill_set;
-  logic [KEY_BITS-1:0]         l0_key;
-  logic [LINE_BITS-1:0]        l0_line;
+  logic [SET_BITS-1:0]         l0_hash_set;
   logic [SET_BITS-1:0]         l0_set;
   logic [WAY_BITS-1:0]         l0_victim;
   logic                        l1_candidate;
@@ -131,7 +135,6 @@ module lowland_tpf
   logic [LINE_BITS-1:0]         l2_line;
   logic [TAG_BITS-1:0]          l2_tag;
   logic [WORD_BITS-1:0]         l2_word;
-  logic [QUEUE_BITS-1:0]        l2_queue;
   logic                         l2_fill;
   logic [ENTRY_INDEX_BITS-1:0]  l2_fill_id;
   logic                         l2_park;
@@ -139,21 +142,21 @@ module lowland_tpf
   logic [WAITER_COUNT_BITS-1:0] release_count;
   logic [MISS_ENTRIES-1:0]      entry_pending;
   logic                         fill_accept;
-  logic [ENTRY_INDEX_BITS-1:0]  fill_entry;
   logic [KEY_BITS-1:0]          fill_entry_key;
   logic [LINE_BITS-1:0]         fill_entry_line;
   logic                         parked_any;
-  logic [WAITER_WORD_BITS-1:0]  waiter_word;
+  logic [WAITER_LIST_BITS-1:0]  waiter_word;
 
   // fill port
-  logic                      fill_open;
-  logic                      fill_take;
-  logic                      fill_stage;
-  logic                      east_valid;
-  logic [ID_BITS-1:0]        east_id;
-  logic                      east_error;
-  logic [LINE_DATA_BITS-1:0] staging_data_low;
-  logic [LINE_DATA_BITS-1:0] staging_data_high;
+  logic                        fill_open;
+  logic                        fill_take;
+  logic                        fill_stage;
+  logic                        east_valid;
+  logic [ENTRY_INDEX_BITS-1:0] east_index;
+  logic [MISS_ENTRIES-1:0]     east_entry;
+  logic                        east_error;
+  logic [LINE_DATA_BITS-1:0]   staging_data_low;
+  logic [LINE_DATA_BITS-1:0]   staging_data_high;
 
   // data store and response
   logic                  data_clk;
@@ -212,10 +215,10 @@ module lowland_tpf
     .probe_valid         (probe_valid),
     .probe_key           (probe_key),
     .probe_line          (probe_line),
-    .probe_queue         (probe_queue),
     .probe_pop           (probe_pop),
     .east_valid          (east_valid),
-    .east_id             (east_id),
+    .east_index          (east_index),
+    .east_entry          (east_entry),
     .east_error          (east_error),
     .fill_take           (fill_take),
     .fill_stage          (fill_stage),
@@ -223,7 +226,6 @@ module lowland_tpf
     .entry_pending       (entry_pending),
     .entries_free        (entries_free),
     .fill_accept         (fill_accept),
-    .fill_entry          (fill_entry),
     .fill_entry_key      (fill_entry_key),
     .fill_entry_line     (fill_entry_line),
     .release_count       (release_count),
@@ -232,6 +234,12 @@ module lowland_tpf
     .parked_any          (parked_any),
     .flush_toggle        (flush_toggle),
     .prefetch_reserve    (prefetch_reserve),
+    .plan_fill           (plan_fill),
+    .plan_fill_set       (plan_fill_set),
+    .plan_fill_set_high  (plan_fill_set_high),
+    .plan_fill_set_low   (plan_fill_set_low),
+    .plan_fill_key       (plan_fill_key),
+    .plan_fill_line      (plan_fill_line),
     .l0_read             (l0_read),
     .l0_lookup           (l0_lookup),
     .l0_fill             (l0_fill),
@@ -239,8 +247,7 @@ module lowland_tpf
     .l0_walk             (l0_walk),
     .l0_walk_set         (l0_walk_set),
     .l0_fill_set         (l0_fill_set),
-    .l0_key              (l0_key),
-    .l0_line             (l0_line),
+    .l0_hash_set         (l0_hash_set),
     .l0_set              (l0_set),
     .l0_victim           (l0_victim),
     .l1_candidate        (l1_candidate),
@@ -254,7 +261,6 @@ module lowland_tpf
     .l2_line             (l2_line),
     .l2_tag              (l2_tag),
     .l2_word             (l2_word),
-    .l2_queue            (l2_queue),
     .l2_fill             (l2_fill),
     .l2_fill_id          (l2_fill_id),
     .l2_data_read        (l2_data_read),
@@ -279,23 +285,28 @@ module lowland_tpf
   );
 
   tpf_tag_store u_tag_store (
-    .clk           (issue_clk),
-    .reset         (core_reset),
-    .l0_read       (l0_read),
-    .l0_lookup     (l0_lookup),
-    .l0_fill       (l0_fill),
-    .l0_fill_error (l0_fill_error),
-    .l0_walk       (l0_walk),
-    .l0_walk_set   (l0_walk_set),
-    .l0_fill_set   (l0_fill_set),
-    .l0_key        (l0_key),
-    .l0_line       (l0_line),
-    .l0_set        (l0_set),
-    .l0_victim     (l0_victim),
-    .l1_key        (l1_key),
-    .l1_line       (l1_line),
-    .l2_hit        (l2_hit),
-    .l2_hit_way    (l2_hit_way)
+    .clk            (issue_clk),
+    .reset          (core_reset),
+    .plan_fill      (plan_fill),
+    .plan_fill_set      (plan_fill_set),
+    .plan_fill_set_high (plan_fill_set_high),
+    .plan_fill_set_low  (plan_fill_set_low),
+    .plan_fill_key  (plan_fill_key),
+    .plan_fill_line (plan_fill_line),
+    .l0_read        (l0_read),
+    .l0_lookup      (l0_lookup),
+    .l0_fill        (l0_fill),
+    .l0_fill_error  (l0_fill_error),
+    .l0_walk        (l0_walk),
+    .l0_walk_set    (l0_walk_set),
+    .l0_fill_set    (l0_fill_set),
+    .l0_hash_set    (l0_hash_set),
+    .l0_set         (l0_set),
+    .l0_victim      (l0_victim),
+    .l1_key         (l1_key),
+    .l1_line        (l1_line),
+    .l2_hit         (l2_hit),
+    .l2_hit_way     (l2_hit_way)
   );
 
   tpf_miss_table u_miss_table (
@@ -311,7 +322,6 @@ module lowland_tpf
     .l2_line            (l2_line),
     .l2_tag             (l2_tag),
     .l2_word            (l2_word),
-    .l2_queue           (l2_queue),
     .l2_fill            (l2_fill),
     .l2_fill_id         (l2_fill_id),
     .l2_park            (l2_park),
@@ -319,8 +329,7 @@ module lowland_tpf
     .release_count      (release_count),
     .east_valid         (east_valid),
     .fill_accept        (fill_accept),
-    .fill_accept_id     (east_id[ENTRY_INDEX_BITS-1:0]),
-    .fill_entry         (fill_entry),
+    .fill_entry         (east_entry),
     .fill_entry_key     (fill_entry_key),
     .fill_entry_line    (fill_entry_line),
     .entry_pending      (entry_pending),
@@ -353,7 +362,8 @@ module lowland_tpf
     .fill_take         (fill_take),
     .fill_stage        (fill_stage),
     .east_valid        (east_valid),
-    .east_id           (east_id),
+    .east_index        (east_index),
+    .east_entry        (east_entry),
     .east_error        (east_error),
     .staging_data_low  (staging_data_low),
     .staging_data_high (staging_data_high)
@@ -417,7 +427,6 @@ module lowland_tpf
     .probe_valid             (probe_valid),
     .probe_key               (probe_key),
     .probe_line              (probe_line),
-    .probe_queue             (probe_queue),
     .probe_pop               (probe_pop),
     .event_hint_accepted     (event_hint_accepted),
     .event_candidate_dropped (event_candidate_dropped)

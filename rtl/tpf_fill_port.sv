@@ -2,28 +2,29 @@
 module tpf_fill_port
   import tpf_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      data_clk,
-  input  logic                      reset,
+  input  logic                        clk,
+  input  logic                        data_clk,
+  input  logic                        reset,
 
   // fill port
-  input  logic                      fill_valid,
-  output logic                      fill_ready,
-  input  logic [ID_BITS-1:0]        fill_id,
-  input  logic [LINE_DATA_BITS-1:0] fill_data,
-  input  logic                      fill_error,
+  input  logic                        fill_valid,
+  output logic                        fill_ready,
+  input  logic [ID_BITS-1:0]          fill_id,
+  input  logic [LINE_DATA_BITS-1:0]   fill_data,
+  input  logic                        fill_error,
 
   // hand-off to issue
-  input  logic                      fill_open,
-  input  logic                      fill_take,
-  input  logic                      fill_stage,
-  output logic                      east_valid,
-  output logic [ID_BITS-1:0]        east_id,
-  output logic                      east_error,
+  input  logic                        fill_open,
+  input  logic                        fill_take,
+  input  logic                        fill_stage,
+  output logic                        east_valid,
+  output logic [ENTRY_INDEX_BITS-1:0] east_index,
+  output logic [MISS_ENTRIES-1:0]     east_entry,
+  output logic                        east_error,
 
   // staged line for the data macros of each pair
-  output logic [LINE_DATA_BITS-1:0] staging_data_low,
-  output logic [LINE_DATA_BITS-1:0] staging_data_high
+  output logic [LINE_DATA_BITS-1:0]   staging_data_low,
+  output logic [LINE_DATA_BITS-1:0]   staging_data_high
 );
 
   logic                      fill_accept;
@@ -49,9 +50,14 @@ module tpf_fill_port
   // The reset term closes the port in the first reset cycle too, before the flop itself has seen reset.
   assign fill_ready = ready_register & ~reset;
 
+  // The id is kept one-hot too, with no bit set for an id at or above MISS_ENTRIES, so the entry reads of
+  // the stray check and of the fill's key and line do not fan a binary id out to every entry.
   always_ff @(posedge clk) begin
     if (fill_accept) begin
-      east_id <= fill_id;
+      east_index <= fill_id[ENTRY_INDEX_BITS-1:0];
+      for (int i = 0; i < MISS_ENTRIES; i++) begin
+        east_entry[i] <= fill_id == ID_BITS'(i);
+      end
       east_error <= fill_error;
       east_data <= fill_data;
     end

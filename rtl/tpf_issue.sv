@@ -23,12 +23,12 @@ module tpf_issue
   input  logic                        probe_valid,
   input  logic [KEY_BITS-1:0]         probe_key,
   input  logic [LINE_BITS-1:0]        probe_line,
-  input  logic [QUEUE_BITS-1:0]       probe_queue,
   output logic                        probe_pop,
 
   // fill held in the east register
   input  logic                        east_valid,
-  input  logic [ID_BITS-1:0]          east_id,
+  input  logic [ENTRY_INDEX_BITS-1:0] east_index,
+  input  logic [MISS_ENTRIES-1:0]     east_entry,
   input  logic                        east_error,
   output logic                        fill_take,
   output logic                        fill_stage,
@@ -38,7 +38,6 @@ module tpf_issue
   input  logic [MISS_ENTRIES-1:0]     entry_pending,
   input  logic [ID_BITS-1:0]          entries_free,
   output logic                        fill_accept,
-  output logic [ENTRY_INDEX_BITS-1:0] fill_entry,
   input  logic [KEY_BITS-1:0]         fill_entry_key,
   input  logic [LINE_BITS-1:0]        fill_entry_line,
   input  logic [WAITER_COUNT_BITS-1:0] release_count,
@@ -50,7 +49,13 @@ module tpf_issue
   input  logic                        flush_toggle,
   input  logic [4:0]                  prefetch_reserve,
 
-  // tag store at L0 and L1
+  // tag store, a cycle ahead of L0 and at L0 and L1
+  output logic                        plan_fill,
+  output logic [SET_BITS-1:0]         plan_fill_set,
+  output logic [15:0]                 plan_fill_set_high,
+  output logic [15:0]                 plan_fill_set_low,
+  output logic [KEY_BITS-1:0]         plan_fill_key,
+  output logic [LINE_BITS-1:0]        plan_fill_line,
   output logic                        l0_read,
   output logic                        l0_lookup,
   output logic                        l0_fill,
@@ -58,8 +63,7 @@ module tpf_issue
   output logic                        l0_walk,
   output logic [SET_BITS-1:0]         l0_walk_set,
   output logic [SET_BITS-1:0]         l0_fill_set,
-  output logic [KEY_BITS-1:0]         l0_key,
-  output logic [LINE_BITS-1:0]        l0_line,
+  output logic [SET_BITS-1:0]         l0_hash_set,
   input  logic [SET_BITS-1:0]         l0_set,
   input  logic [WAY_BITS-1:0]         l0_victim,
   output logic                        l1_candidate,
@@ -75,7 +79,6 @@ module tpf_issue
   output logic [LINE_BITS-1:0]        l2_line,
   output logic [TAG_BITS-1:0]         l2_tag,
   output logic [WORD_BITS-1:0]        l2_word,
-  output logic [QUEUE_BITS-1:0]       l2_queue,
   output logic                        l2_fill,
   output logic [ENTRY_INDEX_BITS-1:0] l2_fill_id,
 
@@ -178,7 +181,6 @@ module tpf_issue
   logic                        l1_wake;
   logic [TAG_BITS-1:0]         l1_tag;
   logic [WORD_BITS-1:0]        l1_word;
-  logic [QUEUE_BITS-1:0]       l1_queue;
   logic [PARK_INDEX_BITS-1:0]  l1_park_index;
   logic [SET_BITS-1:0]         l1_set;
   logic [ENTRY_INDEX_BITS-1:0] l1_fill_id;
@@ -212,10 +214,8 @@ module tpf_issue
 
   // stray fill check
   logic fill_stray;
-  logic fill_id_in_range;
 
-  assign fill_id_in_range = east_id < ID_BITS'(MISS_ENTRIES);
-  assign fill_stray = ~fill_id_in_range | ~entry_pending[east_id[ENTRY_INDEX_BITS-1:0]];
+  assign fill_stray = ~|(entry_pending & east_entry);
 
   // parked re-entry pick, oldest first
   logic [PARK_DEPTH-1:0]      park_ready;
@@ -292,7 +292,6 @@ module tpf_issue
   assign fill_take = east_valid & (fill_stray | decide_fill);
   assign fill_stage = decide_fill;
   assign fill_accept = decide_fill;
-  assign fill_entry = plan_fill_id;
 
   // ready for the slot after next
   // The reset term closes the port in the first reset cycle too, before the flop itself has seen reset.
@@ -369,13 +368,24 @@ module tpf_issue
     end
   end
 
+  // The fill's set is also kept as two one-hot halves, which address the pseudo-LRU read in the tag store
+  // without a wide binary fan-out.
+  logic [SET_BITS-1:0] fill_set;
+
+  assign fill_set = fill_entry_line[7:0] ^ fill_entry_line[15:8] ^ fill_entry_key[7:0];
+
   always_ff @(posedge group_clk) begin
     plan_park_index <= park_pick;
     plan_walk_set <= walk_count;
     plan_wake_index <= 2'(since_fill - 3'd2);
     if (decide_fill) begin
-      plan_fill_id <= east_id[ENTRY_INDEX_BITS-1:0];
+      plan_fill_id <= east_index;
       plan_fill_error <= east_error;
+      plan_fill_key <= fill_entry_key;
+      plan_fill_line <= fill_entry_line;
+      plan_fill_set <= fill_set;
+      plan_fill_set_high <= 16'(1) << fill_set[7:4];
+      plan_fill_set_low <= 16'(1) << fill_set[3:0];
     end
   end
 
@@ -390,14 +400,8 @@ module tpf_issue
   end
 
   always_ff @(posedge group_clk) begin
-    if (plan_kind == SLOT_FILL) begin
-      source_key <= fill_entry_key;
-      source_line <= fill_entry_line;
-    end
-    else begin
-      source_key <= park_key[plan_park_index];
-      source_line <= park_line[plan_park_index];
-    end
+    source_key <= park_key[plan_park_index];
+    source_line <= park_line[plan_park_index];
     source_tag <= park_tag[plan_park_index];
     source_word <= park_word[plan_park_index];
     source_park_index <= plan_park_index;
@@ -405,18 +409,20 @@ module tpf_issue
     source_fill_error <= plan_fill_error;
     source_wake_index <= plan_wake_index;
     source_walk_set <= plan_walk_set;
-    source_fill_set <= fill_entry_line[7:0] ^ fill_entry_line[15:8] ^ fill_entry_key[7:0];
+    source_fill_set <= plan_fill_set;
   end
 
   // L0 select
-  logic       l0_parked;
-  logic       l0_wake;
-  logic       probe_slot;
-  logic       probe_permit;
-  logic       probe_take;
-  logic [5:0] probe_room;
-  logic [5:0] probe_need;
-  logic [4:0] reserve;
+  logic [KEY_BITS-1:0]  l0_key;
+  logic [LINE_BITS-1:0] l0_line;
+  logic                 l0_parked;
+  logic                 l0_wake;
+  logic                 probe_slot;
+  logic                 probe_permit;
+  logic                 probe_take;
+  logic [5:0]           probe_room;
+  logic [5:0]           probe_need;
+  logic [4:0]           reserve;
 
   assign l0_parked = l0_kind == SLOT_PARKED;
   assign l0_wake = l0_kind == SLOT_WAKE;
@@ -426,6 +432,7 @@ module tpf_issue
   assign l0_fill_error = source_fill_error;
   assign l0_walk_set = source_walk_set;
   assign l0_fill_set = source_fill_set;
+  assign plan_fill = plan_kind == SLOT_FILL;
 
   // A probe is held back while the entries that will be free at its L2 are all spoken for, so it is not
   // dropped for want of an entry that a fill is about to release.
@@ -444,7 +451,7 @@ module tpf_issue
       l0_key = port_key;
       l0_line = port_line;
     end
-    else if (l0_parked | l0_fill) begin
+    else if (l0_parked) begin
       l0_key = source_key;
       l0_line = source_line;
     end
@@ -453,6 +460,8 @@ module tpf_issue
       l0_line = probe_line;
     end
   end
+
+  assign l0_hash_set = l0_line[7:0] ^ l0_line[15:8] ^ l0_key[7:0];
 
   // L1 carry
   always_ff @(posedge group_clk) begin
@@ -476,7 +485,6 @@ module tpf_issue
     l1_line <= l0_line;
     l1_tag <= port_valid ? port_tag : source_tag;
     l1_word <= port_valid ? port_word : source_word;
-    l1_queue <= probe_take ? probe_queue : '0;
     l1_park_index <= source_park_index;
     l1_set <= l0_set;
     l1_fill_id <= source_fill_id;
@@ -509,7 +517,6 @@ module tpf_issue
     l2_line <= l1_line;
     l2_tag <= l1_tag;
     l2_word <= l1_word;
-    l2_queue <= l1_queue;
     l2_park_index <= l1_park_index;
     l2_set <= l1_set;
     l2_fill_id <= l1_fill_id;

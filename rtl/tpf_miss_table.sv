@@ -22,7 +22,6 @@ module tpf_miss_table
   input  logic [LINE_BITS-1:0]         l2_line,
   input  logic [TAG_BITS-1:0]          l2_tag,
   input  logic [WORD_BITS-1:0]         l2_word,
-  input  logic [QUEUE_BITS-1:0]        l2_queue,
   input  logic                         l2_fill,
   input  logic [ENTRY_INDEX_BITS-1:0]  l2_fill_id,
   output logic                         l2_park,
@@ -32,8 +31,7 @@ module tpf_miss_table
   // fill acceptance
   input  logic                         east_valid,
   input  logic                         fill_accept,
-  input  logic [ENTRY_INDEX_BITS-1:0]  fill_accept_id,
-  input  logic [ENTRY_INDEX_BITS-1:0]  fill_entry,
+  input  logic [MISS_ENTRIES-1:0]      fill_entry,
   output logic [KEY_BITS-1:0]          fill_entry_key,
   output logic [LINE_BITS-1:0]         fill_entry_line,
   output logic [MISS_ENTRIES-1:0]      entry_pending,
@@ -51,7 +49,7 @@ module tpf_miss_table
   output logic [LINE_BITS-1:0]         fetch_line,
 
   // waiter word of the released entry, valid at the fill's L4
-  output logic [WAITER_WORD_BITS-1:0]  waiter_word,
+  output logic [WAITER_LIST_BITS-1:0]  waiter_word,
 
   // status and events
   output logic [ID_BITS-1:0]           entries_free,
@@ -185,7 +183,7 @@ module tpf_miss_table
   end
 
   // fetch register
-  // Only the fetch register and two single flops see fetch_ready. Every allocation sets its fetch-pending
+  // Only the fetch register and a few single flops see fetch_ready. Every allocation sets its fetch-pending
   // bit, and the bit of the entry that went into the register is cleared a cycle later from the registered
   // load, while the picker masks it in between. The issued bit is likewise set from the registered handshake.
   logic                        fetch_free;
@@ -195,7 +193,6 @@ module tpf_miss_table
   logic [ENTRY_INDEX_BITS-1:0] taken_index;
   logic [MISS_ENTRIES-1:0]     pending_open;
   logic                        pending_any;
-  logic [ENTRY_INDEX_BITS-1:0] pending_pick;
   logic [ENTRY_INDEX_BITS-1:0] fetch_next_index;
 
   assign entry_pending = entry_valid & entry_issued;
@@ -206,17 +203,66 @@ module tpf_miss_table
 
   assign pending_any = |pending_open;
 
+  // picker
+  // The lowest open pending entry is picked one-hot from registers, so loading the fetch register is a
+  // single AND-OR. Neither fetch_ready nor the late allocate reaches those registers. We register the
+  // three picks that can follow (the same entry, the next one after it, or the lower of it and the select),
+  // and the registered fetch_free and allocate of the last cycle choose among them.
+  logic [MISS_ENTRIES-1:0]     pick;
+  logic [MISS_ENTRIES-1:0]     pick_same;
+  logic [MISS_ENTRIES-1:0]     pick_after;
+  logic [MISS_ENTRIES-1:0]     pick_with_select;
+  logic                        freed_last;
+  logic [ENTRY_INDEX_BITS-1:0] pick_index;
+  logic [KEY_BITS-1:0]         pick_key;
+  logic [LINE_BITS-1:0]        pick_line;
+
+  function automatic logic [MISS_ENTRIES-1:0] lowest(input logic [MISS_ENTRIES-1:0] entries);
+    return entries & ~(entries - 1'b1);
+  endfunction
+
   always_comb begin
-    pending_pick = '0;
-    for (int i = MISS_ENTRIES - 1; i >= 0; i--) begin
-      if (pending_open[i]) begin
-        pending_pick = ENTRY_INDEX_BITS'(i);
+    if (freed_last & ~alloc_last) begin
+      pick = pick_after;
+    end
+    else if (~freed_last & alloc_last) begin
+      pick = pick_with_select;
+    end
+    else begin
+      pick = pick_same;
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    if (reset) begin
+      pick_same <= '0;
+      pick_after <= '0;
+      pick_with_select <= '0;
+      freed_last <= 1'b0;
+    end
+    else begin
+      pick_same <= pick;
+      pick_after <= lowest(pending_open & ~pick);
+      pick_with_select <= lowest(pending_open | (MISS_ENTRIES'(1) << select));
+      freed_last <= fetch_free;
+    end
+  end
+
+  always_comb begin
+    pick_index = '0;
+    pick_key = '0;
+    pick_line = '0;
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      if (pick[i]) begin
+        pick_index = pick_index | ENTRY_INDEX_BITS'(i);
+        pick_key = pick_key | entry_key[i];
+        pick_line = pick_line | entry_line[i];
       end
     end
   end
 
   assign fetch_free = ~fetch_valid | fetch_ready;
-  assign fetch_next_index = alloc ? select : pending_pick;
+  assign fetch_next_index = alloc ? select : pick_index;
 
   // An allocation goes straight into a free fetch register, and the picker fills it otherwise.
   always_ff @(posedge group_clk) begin
@@ -244,8 +290,8 @@ module tpf_miss_table
         fetch_line <= l2_line;
       end
       else begin
-        fetch_key <= entry_key[pending_pick];
-        fetch_line <= entry_line[pending_pick];
+        fetch_key <= pick_key;
+        fetch_line <= pick_line;
       end
     end
   end
@@ -268,7 +314,7 @@ module tpf_miss_table
         if (taken_last & (taken_index == ENTRY_INDEX_BITS'(i))) begin
           entry_issued[i] <= 1'b1;
         end
-        else if (fill_accept & (fill_accept_id == ENTRY_INDEX_BITS'(i))) begin
+        else if (fill_accept & fill_entry[i]) begin
           entry_issued[i] <= 1'b0;
         end
       end
@@ -313,15 +359,23 @@ module tpf_miss_table
   assign entries_used = ID_BITS'(MISS_ENTRIES) - entries_free;
 
   // fill reads
-  assign fill_entry_key = entry_key[fill_entry];
-  assign fill_entry_line = entry_line[fill_entry];
+  always_comb begin
+    fill_entry_key = '0;
+    fill_entry_line = '0;
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      if (fill_entry[i]) begin
+        fill_entry_key = fill_entry_key | entry_key[i];
+        fill_entry_line = fill_entry_line | entry_line[i];
+      end
+    end
+  end
   assign release_count = entry_count[l2_fill_id];
 
   // waiter list write at L3
   logic [ENTRY_INDEX_BITS-1:0]  match_index;
   logic [WAITER_COUNT_BITS-1:0] match_count;
   logic [1:0]                   waiter_slot;
-  logic [WAITER_WORD_BITS-1:0]  slot_mask;
+  logic [WAITER_LIST_BITS-1:0]  slot_mask;
 
   always_comb begin
     match_index = '0;
@@ -343,15 +397,12 @@ module tpf_miss_table
         slot_mask[WAITER_SLOT_BITS*s +: WAITER_SLOT_BITS] = '1;
       end
     end
-    if (~any_match) begin
-      slot_mask[WAITER_WORD_BITS-1 -: QUEUE_BITS] = '1;
-    end
   end
 
   logic                        waiter_write_enable;
   logic [ENTRY_INDEX_BITS-1:0] waiter_write_address;
-  logic [WAITER_WORD_BITS-1:0] waiter_write_data;
-  logic [WAITER_WORD_BITS-1:0] waiter_write_mask;
+  logic [WAITER_LIST_BITS-1:0] waiter_write_data;
+  logic [WAITER_LIST_BITS-1:0] waiter_write_mask;
   logic                        waiter_read_enable;
   logic [ENTRY_INDEX_BITS-1:0] waiter_read_address;
 
@@ -361,17 +412,26 @@ module tpf_miss_table
       waiter_read_enable <= 1'b0;
     end
     else begin
-      waiter_write_enable <= lookup_merge | alloc;
+      waiter_write_enable <= lookup_merge | lookup_alloc;
       waiter_read_enable <= l2_fill;
     end
   end
 
   always_ff @(posedge group_clk) begin
     waiter_write_address <= any_match ? match_index : select;
-    waiter_write_data <= {l2_queue, {WAITER_SLOTS{l2_tag, l2_word}}};
+    waiter_write_data <= {WAITER_SLOTS{l2_tag, l2_word}};
     waiter_write_mask <= slot_mask;
     waiter_read_address <= l2_fill_id;
   end
+
+  // The bits above the four waiter slots are spare, and their mask bits are never set.
+  localparam int WAITER_SPARE_BITS = WAITER_WORD_BITS - WAITER_LIST_BITS;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [WAITER_WORD_BITS-1:0] waiter_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign waiter_word = waiter_read_data[WAITER_LIST_BITS-1:0];
 
   tpf_sram_1r1w #(
     .WORDS (WAITER_WORDS),
@@ -380,11 +440,11 @@ module tpf_miss_table
     .clk           (group_clk),
     .read_enable   (waiter_read_enable),
     .read_address  (waiter_read_address),
-    .read_data     (waiter_word),
+    .read_data     (waiter_read_data),
     .write_enable  (waiter_write_enable),
     .write_address (waiter_write_address),
-    .write_data    (waiter_write_data),
-    .write_mask    (waiter_write_mask)
+    .write_data    ({WAITER_SPARE_BITS'(0), waiter_write_data}),
+    .write_mask    ({WAITER_SPARE_BITS'(0), waiter_write_mask})
   );
 
   // events

@@ -26,6 +26,7 @@ package tpf_pkg;
   localparam int WAITER_SLOTS = 4;
   localparam int WAITER_SLOT_BITS = 10;
   localparam int WAITER_WORD_BITS = 46;
+  localparam int WAITER_LIST_BITS = WAITER_SLOTS * WAITER_SLOT_BITS;
   localparam int WAITER_WORDS = 32;
   localparam int WAITER_COUNT_BITS = 3;
   localparam int ENTRY_INDEX_BITS = 5;

@@ -29,7 +29,6 @@ module tpf_prefetch
   output logic                      probe_valid,
   output logic [KEY_BITS-1:0]       probe_key,
   output logic [LINE_BITS-1:0]      probe_line,
-  output logic [QUEUE_BITS-1:0]     probe_queue,
   input  logic                      probe_pop,
 
   // events
@@ -44,7 +43,6 @@ module tpf_prefetch
 
   typedef struct packed {
     logic [31:0] key;
-    logic [5:0]  send_queue;
     logic [29:0] own_line;
     logic [3:0]  own_count;
     logic [29:0] sequential_line;
@@ -56,7 +54,6 @@ module tpf_prefetch
   typedef struct packed {
     logic [31:0] key;
     logic [29:0] line;
-    logic [5:0]  send_queue;
   } candidate_t;
 
   logic        gated_clk;
@@ -106,16 +103,19 @@ module tpf_prefetch
   // sequential detector
   logic        sequential_hit;
   logic [29:0] ahead_line;
-  logic [29:0] ahead_past_last;
+  logic [3:0]  ahead_gap;
+  logic [3:0]  last_room;
+  logic [3:0]  target_room;
+  logic [5:0]  target_span;
   logic        ahead_beyond_target;
   logic        ahead_beyond_last;
   logic [29:0] next_ahead;
 
   // stride detector
-  logic [29:0] stride_last;
+  logic [15:0] stride_last;
   logic [15:0] stride;
   logic [1:0]  confidence;
-  logic [29:0] delta;
+  logic [15:0] delta;
   logic        delta_fits;
   logic        stride_match;
   logic [15:0] next_stride;
@@ -131,6 +131,7 @@ module tpf_prefetch
   logic [3:0]  write_own_count;
   logic        write_sequential_hit;
   logic [29:0] write_ahead;
+  logic [3:0]  write_ahead_gap;
   logic        write_ahead_beyond_last;
   logic [63:0] sequential_state;
   logic [63:0] stride_state;
@@ -141,6 +142,9 @@ module tpf_prefetch
   /* verilator lint_off UNUSEDSIGNAL */
   logic [29:0] sequential_remaining;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        own_skip_all;
+  logic [29:0] job_own_line;
+  logic [3:0]  job_own_count;
   logic [29:0] job_sequential_line;
   logic [3:0]  job_sequential_count;
   logic [29:0] job_stride_line;
@@ -162,7 +166,6 @@ module tpf_prefetch
 
   // expander
   logic [31:0] expand_key;
-  logic [5:0]  expand_queue;
   logic [29:0] expand_line;
   logic [3:0]  expand_count;
   logic [29:0] pending_sequential_line;
@@ -176,7 +179,7 @@ module tpf_prefetch
   // candidate queue
   candidate_t                candidates [CANDIDATES];
   logic [CANDIDATE_BITS-1:0] candidate_write_pointer;
-  logic [CANDIDATE_BITS-1:0] candidate_read_pointer;
+  logic [CANDIDATES-1:0]     candidate_read_select;
   logic [CANDIDATE_BITS:0]   candidate_count;
   logic                      candidate_full;
   logic                      candidate_push;
@@ -308,6 +311,12 @@ module tpf_prefetch
   // bypass, H2
   // A hint one cycle ahead is still in H3. One two cycles ahead was written at the edge where this
   // hint read the macro, which returns the old word, so its state is taken from the written copy.
+  // The select fans out to both words, so the one-bit decisions below are made on each of the three
+  // sources and selected afterwards, which keeps the select tree out of their compares.
+  function automatic logic from_source(input logic [2:0] decision);
+    return update_near ? decision[2] : (update_far ? decision[1] : decision[0]);
+  endfunction
+
   always_comb begin
     if (update_near) begin
       sequential_word = sequential_state;
@@ -330,11 +339,33 @@ module tpf_prefetch
   assign own_count = (line_span >= 30'd7) ? 4'd8 : (line_span[3:0] + 4'd1);
 
   // sequential update: {valid, next_line, ahead_line, 3'b0}
+  // A valid state never has ahead_line more than 15 lines past next_line - 1, so for a sequential hint the
+  // gap ahead_line - first_line + 1 is 0 to 15. We compare ahead_line with last_line and with the target
+  // through that gap, against limits made from registers while the macro is read, to keep the path from
+  // the macro short. The gap is also the number of the hint's own lines that were issued already.
+  function automatic logic sequential_hit_in(input logic [63:33] word, input logic [29:0] first);
+    return word[63] && (word[62:33] == first);
+  endfunction
+
+  function automatic logic [3:0] ahead_gap_in(input logic [6:3] word, input logic [3:0] first);
+    return word[6:3] - first + 4'd1;
+  endfunction
+
+  assign last_room = (line_span >= 30'd14) ? 4'd15 : (line_span[3:0] + 4'd1);
+  assign target_span = 6'(line_span[3:0]) + 6'(prefetch_distance) + 6'd1;
+  assign target_room = ((line_span >= 30'd15) || (target_span >= 6'd15)) ? 4'd15 : target_span[3:0];
+
   assign ahead_line = sequential_word[32:3];
-  assign sequential_hit = sequential_word[63] && (sequential_word[62:33] == update_first);
-  assign ahead_past_last = ahead_line - update_last;
-  assign ahead_beyond_last = !ahead_past_last[29] && (ahead_past_last != 30'd0);
-  assign ahead_beyond_target = !ahead_past_last[29] && ((ahead_past_last[28:4] != 25'd0) || (ahead_past_last[3:0] > prefetch_distance));
+  assign ahead_gap = ahead_gap_in(sequential_word[6:3], update_first[3:0]);
+  assign sequential_hit = from_source({sequential_hit_in(sequential_state[63:33], update_first),
+                                       sequential_hit_in(sequential_written[63:33], update_first),
+                                       sequential_hit_in(sequential_read[63:33], update_first)});
+  assign ahead_beyond_last = from_source({ahead_gap_in(sequential_state[6:3], update_first[3:0]) > last_room,
+                                          ahead_gap_in(sequential_written[6:3], update_first[3:0]) > last_room,
+                                          ahead_gap_in(sequential_read[6:3], update_first[3:0]) > last_room});
+  assign ahead_beyond_target = from_source({ahead_gap_in(sequential_state[6:3], update_first[3:0]) > target_room,
+                                            ahead_gap_in(sequential_written[6:3], update_first[3:0]) > target_room,
+                                            ahead_gap_in(sequential_read[6:3], update_first[3:0]) > target_room});
 
   always_comb begin
     if (!sequential_hit)
@@ -347,14 +378,43 @@ module tpf_prefetch
 
   // stride update: {valid, last_line, stride, confidence, 15'b0}
   // A delta that does not fit the signed 16-bit stride leaves the stride at zero, which never matches.
-  assign stride_last = stride_word[62:33];
+  // Both tests avoid a 30-bit carry chain behind the macro. The stride matches when first_line equals
+  // last_line + stride, which holds exactly when the carries implied by the three operands are the ones
+  // that the sum produces. The delta fits when the high halves of the lines are equal or one apart in the
+  // direction that the borrow of the low halves allows.
+  function automatic logic stride_match_in(input logic [63:17] word, input logic [29:0] first);
+    logic [29:0] last;
+    logic [29:0] wide;
+    logic [29:0] carry;
+    logic [29:0] carry_needed;
+    last = word[62:33];
+    wide = {{14{word[32]}}, word[32:17]};
+    carry = first ^ last ^ wide;
+    carry_needed = {(last[28:0] & wide[28:0]) | (last[28:0] & carry[28:0]) | (wide[28:0] & carry[28:0]), 1'b0};
+    return word[63] && (carry == carry_needed) && (word[32:17] != 16'd0);
+  endfunction
+
+  function automatic logic delta_fits_in(input logic [63:33] word, input logic [29:0] first);
+    logic        borrow;
+    logic [14:0] last_high;
+    borrow = first[14:0] < word[47:33];
+    last_high = word[62:48];
+    return word[63] && ((last_high == first[29:15])
+                        || (borrow ? (last_high == first[29:15] - 15'd1) : (last_high == first[29:15] + 15'd1)));
+  endfunction
+
+  assign stride_last = stride_word[48:33];
   assign stride = stride_word[32:17];
   assign confidence = stride_word[16:15];
-  assign delta = update_first - stride_last;
-  assign delta_fits = (delta[29:15] == 15'd0) || (delta[29:15] == {15{1'b1}});
-  assign stride_match = stride_word[63] && delta_fits && (delta[15:0] == stride) && (stride != 16'd0);
+  assign stride_match = from_source({stride_match_in(stride_state[63:17], update_first),
+                                     stride_match_in(stride_written[63:17], update_first),
+                                     stride_match_in(stride_read[63:17], update_first)});
+  assign delta_fits = from_source({delta_fits_in(stride_state[63:33], update_first),
+                                   delta_fits_in(stride_written[63:33], update_first),
+                                   delta_fits_in(stride_read[63:33], update_first)});
+  assign delta = update_first[15:0] - stride_last;
 
-  assign next_stride = stride_match ? stride : ((stride_word[63] && delta_fits) ? delta[15:0] : 16'd0);
+  assign next_stride = stride_match ? stride : (delta_fits ? delta : 16'd0);
   assign next_confidence = !stride_match ? 2'd0 : ((confidence == 2'd3) ? 2'd3 : (confidence + 2'd1));
 
   always_ff @(posedge gated_clk) begin
@@ -374,6 +434,7 @@ module tpf_prefetch
       write_own_count <= own_count;
       write_sequential_hit <= sequential_hit;
       write_ahead <= ahead_line;
+      write_ahead_gap <= ahead_gap;
       write_ahead_beyond_last <= ahead_beyond_last;
       sequential_state <= {1'b1, last_next, next_ahead, 3'd0};
       stride_state <= {1'b1, update_first, next_stride, next_confidence, 15'd0};
@@ -395,7 +456,20 @@ module tpf_prefetch
   assign job_sequential_line = sequential_base + 30'd1;
   assign job_sequential_count = (write_sequential_hit && !sequential_remaining[29]) ? sequential_remaining[3:0] : 4'd0;
   assign job_stride_line = write_first + {{14{stride_state[32]}}, stride_state[32:17]};
-  assign new_job = {write_key, write_queue, write_first, write_own_count, job_sequential_line, job_sequential_count, stride_state[16], job_stride_line};
+
+  // A sequential hint skips its own lines up to ahead_line, because earlier hints of the run issued them.
+  assign own_skip_all = write_ahead_gap >= write_own_count;
+
+  always_comb begin
+    job_own_line = write_first;
+    job_own_count = write_own_count;
+    if (write_sequential_hit) begin
+      job_own_line = write_ahead + 30'd1;
+      job_own_count = own_skip_all ? 4'd0 : (write_own_count - write_ahead_gap);
+    end
+  end
+
+  assign new_job = {write_key, job_own_line, job_own_count, job_sequential_line, job_sequential_count, stride_state[16], job_stride_line};
 
   assign job_push = write_valid && prefetch_enable && !discard;
 
@@ -462,12 +536,26 @@ module tpf_prefetch
       pending_stride_valid <= 1'b0;
     end
     else if (job_pop) begin
-      expand_line <= job_head.own_line;
-      expand_count <= job_head.own_count;
       pending_sequential_line <= job_head.sequential_line;
-      pending_sequential_count <= job_head.sequential_count;
-      pending_stride_valid <= job_head.stride_valid;
       pending_stride_line <= job_head.stride_line;
+      if (job_head.own_count != 4'd0) begin
+        expand_line <= job_head.own_line;
+        expand_count <= job_head.own_count;
+        pending_sequential_count <= job_head.sequential_count;
+        pending_stride_valid <= job_head.stride_valid;
+      end
+      else if (job_head.sequential_count != 4'd0) begin
+        expand_line <= job_head.sequential_line;
+        expand_count <= job_head.sequential_count;
+        pending_sequential_count <= 4'd0;
+        pending_stride_valid <= job_head.stride_valid;
+      end
+      else begin
+        expand_line <= job_head.stride_line;
+        expand_count <= 4'(job_head.stride_valid);
+        pending_sequential_count <= 4'd0;
+        pending_stride_valid <= 1'b0;
+      end
     end
     else if (expanding) begin
       if (!range_last) begin
@@ -493,7 +581,6 @@ module tpf_prefetch
   always_ff @(posedge gated_clk) begin
     if (job_pop) begin
       expand_key <= job_head.key;
-      expand_queue <= job_head.send_queue;
     end
   end
 
@@ -506,7 +593,7 @@ module tpf_prefetch
   always_ff @(posedge gated_clk) begin
     if (discard) begin
       candidate_write_pointer <= '0;
-      candidate_read_pointer <= '0;
+      candidate_read_select <= CANDIDATES'(1);
       candidate_count <= '0;
     end
     else begin
@@ -514,7 +601,7 @@ module tpf_prefetch
         candidate_write_pointer <= candidate_write_pointer + 1'b1;
 
       if (candidate_pop)
-        candidate_read_pointer <= candidate_read_pointer + 1'b1;
+        candidate_read_select <= {candidate_read_select[CANDIDATES-2:0], candidate_read_select[CANDIDATES-1]};
 
       candidate_count <= candidate_count + (CANDIDATE_BITS+1)'(candidate_push) - (CANDIDATE_BITS+1)'(candidate_pop);
     end
@@ -522,14 +609,23 @@ module tpf_prefetch
 
   always_ff @(posedge gated_clk) begin
     if (candidate_push)
-      candidates[candidate_write_pointer] <= {expand_key, expand_line, expand_queue};
+      candidates[candidate_write_pointer] <= {expand_key, expand_line};
   end
 
   // probe interface
   assign probe_valid = candidate_count != '0;
-  assign probe_head = candidates[candidate_read_pointer];
+
+  // The head is read through a one-hot pointer, because the probe key feeds the set hash of L0.
+  always_comb begin
+    probe_head = '0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      if (candidate_read_select[i]) begin
+        probe_head = probe_head | candidates[i];
+      end
+    end
+  end
+
   assign probe_key = probe_head.key;
   assign probe_line = probe_head.line;
-  assign probe_queue = probe_head.send_queue;
 
 endmodule

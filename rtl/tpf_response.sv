@@ -18,7 +18,7 @@ module tpf_response
   input  logic                        l2_fill,
 
   // waiter word from the miss table and words from the pair channels
-  input  logic [WAITER_WORD_BITS-1:0] waiter_word,
+  input  logic [WAITER_LIST_BITS-1:0] waiter_word,
   output logic [WORD_BITS-1:0]        l3_word,
   input  logic [ENTRY_BITS-1:0]       pair_word_low,
   input  logic [ENTRY_BITS-1:0]       pair_word_high,
@@ -44,7 +44,7 @@ module tpf_response
   logic                        l4_error;
   logic                        l4_high;
   logic                        l4_fill;
-  logic [WAITER_WORD_BITS-1:0] waiter_capture;
+  logic [WAITER_LIST_BITS-1:0] waiter_capture;
 
   // L3
   always_ff @(posedge clk) begin
@@ -110,9 +110,17 @@ module tpf_response
   end
 
   always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_rsp_error <= 1'b0;
+    end
+    else if (l4_valid) begin
+      lookup_rsp_error <= l4_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (l4_valid) begin
       lookup_rsp_tag <= l4_tag;
-      lookup_rsp_error <= l4_error;
       if (l4_error) begin
         lookup_rsp_entry <= '0;
       end

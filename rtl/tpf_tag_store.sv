@@ -1,12 +1,21 @@
 // The tag store holds one tag macro per way and the pseudo-LRU bits of every set. At L0 an operation reads
 // all four ways, a fill writes its victim way and the walk clears all four, and at L1 the four tags meet at
-// one comparator whose hit and way are registered. A hit updates the pseudo-LRU bits from the L2 register,
-// and the victim choice of a fill sees that update through a bypass.
+// one comparator whose hit and way are registered. A hit reads the pseudo-LRU bits of its set at L1 and
+// updates them at L2. A fill reads them in the cycle before its L0, so at L0 its victim and the macro
+// write enables come from registers and one bypass for the hit at L2.
 module tpf_tag_store
   import tpf_pkg::*;
 (
   input  logic                 clk,
   input  logic                 reset,
+
+  // fill, a cycle ahead of its L0
+  input  logic                 plan_fill,
+  input  logic [SET_BITS-1:0]  plan_fill_set,
+  input  logic [15:0]          plan_fill_set_high,
+  input  logic [15:0]          plan_fill_set_low,
+  input  logic [KEY_BITS-1:0]  plan_fill_key,
+  input  logic [LINE_BITS-1:0] plan_fill_line,
 
   // L0
   input  logic                 l0_read,
@@ -16,8 +25,7 @@ module tpf_tag_store
   input  logic                 l0_walk,
   input  logic [SET_BITS-1:0]  l0_walk_set,
   input  logic [SET_BITS-1:0]  l0_fill_set,
-  input  logic [KEY_BITS-1:0]  l0_key,
-  input  logic [LINE_BITS-1:0] l0_line,
+  input  logic [SET_BITS-1:0]  l0_hash_set,
   output logic [SET_BITS-1:0]  l0_set,
   output logic [WAY_BITS-1:0]  l0_victim,
 
@@ -28,8 +36,7 @@ module tpf_tag_store
   output logic [WAY_BITS-1:0]  l2_hit_way
 );
 
-  // set hash
-  // A fill's set was hashed a cycle earlier, so its pseudo-LRU read starts straight from a register.
+  // set address
   always_comb begin
     if (l0_walk) begin
       l0_set = l0_walk_set;
@@ -38,7 +45,7 @@ module tpf_tag_store
       l0_set = l0_fill_set;
     end
     else begin
-      l0_set = l0_line[7:0] ^ l0_line[15:8] ^ l0_key[7:0];
+      l0_set = l0_hash_set;
     end
   end
 
@@ -52,8 +59,6 @@ module tpf_tag_store
   logic                hit_update;
   logic [2:0]          hit_state;
   logic [2:0]          hit_touched;
-  logic [2:0]          fill_state;
-  logic [2:0]          fill_touched;
   logic                fill_install;
   logic                plru_write;
   logic [SET_BITS-1:0] plru_write_set;
@@ -72,12 +77,48 @@ module tpf_tag_store
     return touched;
   endfunction
 
+  // The bits of a hit's set are read at L1, so its update at L2 starts from a register. The writes that
+  // land at the end of L1 are bypassed: a fill or walk at L0, and the hit at L2 ahead of it.
   assign hit_update = l2_lookup & l2_hit;
-  assign hit_state = plru[l2_set];
   assign hit_touched = plru_touch(hit_state, l2_hit_way);
 
-  // victim of a fill, with the hit one cycle ahead bypassed
-  assign fill_state = (hit_update & (l2_set == l0_fill_set)) ? hit_touched : plru[l0_fill_set];
+  always_ff @(posedge clk) begin
+    if (plru_write & (plru_write_set == l1_set)) begin
+      hit_state <= plru_write_value;
+    end
+    else if (hit_update & (l2_set == l1_set)) begin
+      hit_state <= hit_touched;
+    end
+    else begin
+      hit_state <= plru[l1_set];
+    end
+  end
+
+  // victim of a fill
+  // A fill sees the hits of the operations up to two slots ahead of it. The read in the cycle before its
+  // L0 takes the hit at L2 of that cycle through a bypass, and at L0 the next hit at L2 is bypassed in
+  // turn. A walk or another fill is never this close to a fill, so neither needs a bypass.
+  logic [2:0]          plan_state;
+  logic [2:0]          fill_state_read;
+  logic [2:0]          fill_state;
+  logic [2:0]          fill_touched;
+
+  always_comb begin
+    plan_state = '0;
+    for (int s = 0; s < SETS; s++) begin
+      if (plan_fill_set_high[s / 16] & plan_fill_set_low[s % 16]) begin
+        plan_state = plan_state | plru[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (plan_fill) begin
+      fill_state_read <= (hit_update & (l2_set == plan_fill_set)) ? plru_touch(plan_state, l2_hit_way) : plan_state;
+    end
+  end
+
+  assign fill_state = (hit_update & (l2_set == l0_fill_set)) ? plru_touch(fill_state_read, l2_hit_way) : fill_state_read;
   assign l0_victim = fill_state[0] ? {1'b1, fill_state[2]} : {1'b0, fill_state[1]};
   assign fill_touched = plru_touch(fill_state, l0_victim);
   assign fill_install = l0_fill & ~l0_fill_error;
@@ -105,7 +146,7 @@ module tpf_tag_store
   logic [WAYS*TAG_WORD_BITS-1:0] tag_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign tag_write_data = l0_walk ? '0 : {1'b1, l0_key, l0_line, 1'b0};
+  assign tag_write_data = l0_walk ? '0 : {1'b1, plan_fill_key, plan_fill_line, 1'b0};
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     logic way_write;

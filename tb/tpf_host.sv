@@ -44,6 +44,20 @@ module tpf_host (
   bit fetch_hold;
   int fill_hold_percent;
 
+  // Fills timed against their fetch. meet_next_fetch 1 offers a stray fill naming the next fetch's
+  // id for the edge that samples that fetch, 2 answers the next fetch at the edge after it.
+  // duplicate_delay > 0 repeats a real fill, after duplicate_skip others, as a stray offered for that
+  // many edges later.
+  int meet_next_fetch;
+  int duplicate_delay;
+  int duplicate_skip;
+  bit duplicate_pending;
+  int duplicate_id;
+  longint duplicate_due;
+  longint met_fetch_edge;
+  longint duplicate_base_edge;
+  longint duplicate_edge;
+
   longint fetches;
   longint fills_sent;
   longint strays_sent;
@@ -69,6 +83,15 @@ module tpf_host (
     fetch_guard_until = -1;
     errors = 0;
     presenting = 0;
+    meet_next_fetch = 0;
+    duplicate_delay = 0;
+    duplicate_skip = 0;
+    duplicate_pending = 0;
+    duplicate_id = 0;
+    duplicate_due = 0;
+    met_fetch_edge = -1;
+    duplicate_base_edge = -1;
+    duplicate_edge = -1;
     foreach (inflight[k])
       inflight[k] = 0;
   end
@@ -87,8 +110,20 @@ module tpf_host (
     strays.push_back('{id: id, key: 0, line: 0, due: 0, error: error, stray: 1});
   endtask
 
+  task automatic meet_fetch(input int mode);
+    met_fetch_edge = -1;
+    meet_next_fetch = mode;
+  endtask
+
+  task automatic duplicate_next_fill(input int delay, input int skip = 0);
+    duplicate_base_edge = -1;
+    duplicate_edge = -1;
+    duplicate_skip = skip;
+    duplicate_delay = delay;
+  endtask
+
   function automatic bit idle();
-    return fills.size() == 0 && strays.size() == 0 && !presenting;
+    return fills.size() == 0 && strays.size() == 0 && !presenting && !duplicate_pending;
   endfunction
 
   function automatic int pending();
@@ -129,31 +164,61 @@ module tpf_host (
       foreach (inflight[k])
         inflight[k] = 0;
       presenting = 0;
+      duplicate_pending = 0;
+      meet_next_fetch = 0;
       fill_valid <= 0;
       fetch_ready <= 0;
     end else begin
       if (fetch_valid && fetch_ready) begin
         fetches++;
         inflight[fetch_id] = 1;
-        fills.push_back('{id: int'(fetch_id), key: fetch_key, line: fetch_line, due: cycle + READ_CYCLES,
-                          error: error_for(fetch_key, fetch_line), stray: 0});
+        if (meet_next_fetch == 2) begin
+          fills.push_front('{id: int'(fetch_id), key: fetch_key, line: fetch_line, due: cycle,
+                             error: error_for(fetch_key, fetch_line), stray: 0});
+          meet_next_fetch = 0;
+        end else begin
+          fills.push_back('{id: int'(fetch_id), key: fetch_key, line: fetch_line, due: cycle + READ_CYCLES,
+                            error: error_for(fetch_key, fetch_line), stray: 0});
+        end
       end
 
       if (presenting && fill_valid && fill_ready) begin
         presenting = 0;
         if (current.stray) begin
           strays_sent++;
+          if (duplicate_base_edge >= 0 && duplicate_edge < 0 && current.id == duplicate_id)
+            duplicate_edge = cycle;
           fetch_guard_until = cycle + STRAY_GUARD_CYCLES;
         end else begin
           fills_sent++;
           inflight[current.id] = 0;
+          if (duplicate_delay > 0 && duplicate_skip > 0) begin
+            duplicate_skip--;
+          end else if (duplicate_delay > 0) begin
+            duplicate_pending = 1;
+            duplicate_id = current.id;
+            duplicate_due = cycle + duplicate_delay;
+            duplicate_base_edge = cycle;
+            duplicate_delay = 0;
+          end
         end
       end
 
-      if (!presenting && fills.size() > 0 && fills[0].due <= cycle + 1) begin
+      if (!presenting && duplicate_pending && duplicate_due <= cycle + 1) begin
+        current = '{id: duplicate_id, key: 0, line: 0, due: 0, error: 0, stray: 1};
+        presenting = 1;
+        duplicate_pending = 0;
+      end else if (!presenting && meet_next_fetch == 1 && fetch_valid && !fetch_ready) begin
+        // The fetch has waited with fetch_ready low, and both are offered for the same edge.
+        current = '{id: int'(fetch_id), key: 0, line: 0, due: 0, error: 0, stray: 1};
+        presenting = 1;
+        met_fetch_edge = cycle + 1;
+        meet_next_fetch = 0;
+      end else if (!presenting && !duplicate_pending && fills.size() > 0 && fills[0].due <= cycle + 1) begin
         current = fills.pop_front();
         presenting = 1;
-      end else if (!presenting && strays.size() > 0 && (fills.size() == 0 || fills[0].due > cycle + 3)) begin
+      end else if (!presenting && !duplicate_pending && strays.size() > 0 &&
+                   (fills.size() == 0 || fills[0].due > cycle + 3)) begin
         if (strays[0].id >= 32 || stray_allowed(strays[0].id)) begin
           current = strays.pop_front();
           presenting = 1;
@@ -176,8 +241,10 @@ module tpf_host (
       end
 
       // No fetch is taken while a stray fill is offered and for a few cycles after, so that a stray
-      // fill never meets the fetch of the entry it names.
-      if (fetch_hold || (presenting && current.stray) || cycle < fetch_guard_until)
+      // fill meets the fetch of the entry it names only where a test arranges it.
+      if (met_fetch_edge == cycle + 1)
+        fetch_ready <= 1;
+      else if (fetch_hold || meet_next_fetch == 1 || (presenting && current.stray) || cycle < fetch_guard_until)
         fetch_ready <= 0;
       else
         fetch_ready <= fetch_ready_percent >= 100 || $urandom_range(1, 100) <= fetch_ready_percent;

@@ -244,6 +244,24 @@ module tpf_tb;
   longint translation_cycles[$];
   longint last_activity;
 
+  // ready checks: fill_ready against the east register, lookup_req_ready against the slots owned
+  longint flush_end_edge;
+  bit flush_write_open;
+  bit fill_taken_previous;
+  longint east_unknown_until;
+
+  // park rule window: every entry pending, no fill due and only lookups to new lines
+  bit park_rule_active;
+  int park_rule_edges;
+  int park_rule_accepted;
+  int park_rule_accepted_before;
+  logic park_rule_ready_before;
+
+  // fills that meet the fetch of their id
+  longint same_edge_meetings;
+  longint next_edge_fills;
+  longint fetch_edge_of_id[64];
+
   // handshake history
   logic previous_fetch_valid;
   logic previous_fetch_ready;
@@ -272,6 +290,19 @@ module tpf_tb;
     previous_fetch_id = 0;
     previous_fetch_key = 0;
     previous_fetch_line = 0;
+    flush_end_edge = 0;
+    flush_write_open = 0;
+    fill_taken_previous = 0;
+    east_unknown_until = 0;
+    park_rule_active = 0;
+    park_rule_edges = 0;
+    park_rule_accepted = 0;
+    park_rule_accepted_before = 0;
+    park_rule_ready_before = 0;
+    same_edge_meetings = 0;
+    next_edge_fills = 0;
+    foreach (fetch_edge_of_id[k])
+      fetch_edge_of_id[k] = -10;
     model = new();
     model.debug = $test$plusargs("debug");
     miss_entries = 32;
@@ -328,6 +359,38 @@ module tpf_tb;
                        lookup_req_ready, hint_ready, fill_ready, lookup_rsp_valid, fetch_valid));
     end
 
+    if (judging && !reset_quiet && rst_n && core_phase == CORE_RUN && cycle > walk_end_edge + 2) begin
+      // The east register holds a fill only in the cycle after it is sampled, unless its slot is late.
+      if (fill_taken_previous && fill_ready)
+        fail("fill_ready high in the cycle after a fill was sampled");
+      if (!fill_taken_previous && !fill_ready && cycle - 1 > east_unknown_until && !flush_pending &&
+          !flush_write_open && cycle > flush_end_edge + 2)
+        fail("fill_ready low with the east register empty");
+
+      // With nothing parked, ready falls only for the slots of fills and their wake-ups.
+      if (!flush_pending && !flush_write_open && cycle > flush_end_edge + 2 && model.parked_possible == 0 &&
+          lookup_req_ready == model.slot_reserved(cycle)) begin
+        if (lookup_req_ready)
+          fail($sformatf("lookup_req_ready high for slot %0d, which a fill or its wake-ups own", cycle));
+        else
+          fail($sformatf("lookup_req_ready low for slot %0d, which is open to demand", cycle));
+      end
+    end
+    fill_taken_previous = 0;
+
+    // ready for cycle n + 1 from the lookups taken by edge n and ready in cycle n
+    if (park_rule_active) begin
+      if (park_rule_edges >= 2 &&
+          lookup_req_ready != (park_rule_accepted_before + int'(park_rule_ready_before) + 1 <= PARK_DEPTH))
+        fail($sformatf("lookup_req_ready %b with %0d lookups parked or in L0 to L2 and ready %b the cycle before",
+                       lookup_req_ready, park_rule_accepted_before, park_rule_ready_before));
+      park_rule_accepted_before = park_rule_accepted;
+      park_rule_ready_before = lookup_req_ready;
+      if (lookup_req_valid && lookup_req_ready)
+        park_rule_accepted++;
+      park_rule_edges++;
+    end
+
     if (judging && !reset_quiet) begin
       // responses, fills, lookups, fetches, hints in this order within one edge
       if (lookup_rsp_valid || (lookup_req_valid && lookup_req_ready) || (fill_valid && fill_ready) ||
@@ -344,12 +407,21 @@ module tpf_tb;
       end
 
       if (fill_valid && fill_ready) begin
+        if (fetch_valid && fetch_ready && fetch_id == fill_id)
+          same_edge_meetings++;
+        if (fetch_edge_of_id[fill_id] == cycle - 1)
+          next_edge_fills++;
         real_fill = model.fill_sampled(cycle, int'(fill_id), fill_error, filled_line);
+        fill_taken_previous = 1;
+        if (real_fill && model.last_slot_high != cycle + FILL_SLOT_DELAY)
+          east_unknown_until = model.last_slot_high - 1;
         if (real_fill && record_fills && !fill_error) begin
           recent_fills.push_back(filled_line);
           recent_fill_cycles.push_back(cycle);
         end
       end
+      if (fetch_valid && fetch_ready)
+        fetch_edge_of_id[fetch_id] = cycle;
 
       if (lookup_req_valid && lookup_req_ready)
         model.lookup_accepted(cycle, lookup_req_tag, lookup_req_key, lookup_req_page);
@@ -404,6 +476,7 @@ module tpf_tb;
     if (judging && flush_pending && core_phase == CORE_RUN && cycle > flush_write_cycle + FLUSH_CLOSE_CYCLES &&
         (lookup_req_ready || hint_ready)) begin
       flush_pending = 0;
+      flush_end_edge = cycle;
       flushes_done++;
       model.flush_done(cycle);
     end
@@ -445,7 +518,10 @@ module tpf_tb;
     logic [1:0] expected;
     bit done;
     bit flush_request;
+    if ({address[11:2], 2'b00} == ADDRESS_CONTROL && data[1] && strobe[0])
+      flush_write_open = 1;
     axi.write(address, data, strobe, order, -1, response, done);
+    flush_write_open = 0;
     if (!done) begin
       fail($sformatf("write to %h abandoned", address));
       return;
@@ -917,34 +993,227 @@ module tpf_tb;
       lookup(key, line_in_set(key, 95, 42), w, cycle + 10 + w);
     wait_idle();
 
+    // Lookups sampled at a - 2 to a + 1 around the fill sampled at edge a merge and are answered by the
+    // wake-ups. Behind the allocating lookup the one at a + 1 is the fifth, parks and re-enters.
+    line = line_in_set(key, 96, 43);
+    lookup(key, line, 0, cycle + 3);
+    wait_fetch(key, line, fetched[0]);
+    merge_around_fill(key, line, fetched[0] + 850, 1, 4);
+
     atu.clear_background();
     wait_idle();
     check_counters();
     plru_sweep(32'h5151_0000);
     check_counters();
+    probe_races(32'h7a13_0000);
+    check_counters();
   endtask
 
-  // Five lines into every set, with hits between, then all five looked up: the victims follow the
-  // pseudo-LRU bits exactly. Misses are paced to the table's rate, so none parks.
-  localparam int MISS_PACE = 28;
+  function automatic longint fill_slot_of(input logic [31:0] key, input logic [29:0] line);
+    line_id_t lid;
+    lid = line_id(key, line);
+    if (model.good_slot.exists(lid))
+      return model.good_slot[lid];
+    return -1;
+  endfunction
 
-  task automatic plru_sweep(input logic [31:0] key);
-    longint target;
-    target = cycle + 4;
-    for (int round = 0; round < 5; round++) begin
-      for (int set = 0; set < 256; set++) begin
-        lookup(key, line_in_set(key, set, 60 + round), set % 4, target);
-        if (round == 4)
-          lookup(key, line_in_set(key, set, 61), (set + 1) % 4, target + 1);
-        target += MISS_PACE;
-      end
+  // Edge at which the lookup accepted at edge accepted was answered, after the test has waited for it.
+  function automatic longint answered_at(input logic [31:0] key, input logic [29:0] line, input int word,
+                                         input longint accepted, input string what);
+    longint answer;
+    answer = model.answer_edge(key, {line, 2'(word)}, accepted);
+    if (answer < 0)
+      fail($sformatf("%s: no lookup of key %h line %h word %0d answered after being accepted at edge %0d", what, key,
+                     line, word, accepted));
+    return answer;
+  endfunction
+
+  // Lookups to a pending line with "waiting" waiters, sampled from edge a + 2 - count to a + 1 around its
+  // fill sampled at edge a. Waiter k is answered at a + 10 + k. A fifth lookup, sampled at a + 1, parks
+  // at its L2 in cycle a + 3 while the fill has not reached its own L2, so it is flagged at once. Slots
+  // a + 3 (decided before it parked) and a + 4 to a + 7 (wake-ups) are not open to it, so it re-enters
+  // in slot a + 8, hits and is answered at a + 14.
+  task automatic merge_around_fill(input logic [31:0] key, input logic [29:0] line, input longint fill_edge,
+                                   input int waiting, input int count);
+    longint first;
+    longint answer;
+    first = fill_edge + 2 - count;
+    for (int k = 0; k < count; k++)
+      lookup(key, line, (waiting + k) % 4, first + k);
+    wait_idle();
+    if (fill_slot_of(key, line) != fill_edge + FILL_SLOT_DELAY)
+      fail($sformatf("fill of line %h not in slot %0d: the case around it did not happen", line,
+                     fill_edge + FILL_SLOT_DELAY));
+    for (int k = 0; k < count; k++) begin
+      answer = answered_at(key, line, (waiting + k) % 4, first + k, "lookup around a fill");
+      if (waiting + k < WAITERS && answer != fill_edge + 10 + waiting + k)
+        fail($sformatf("waiter %0d accepted at edge %0d answered at %0d, expected %0d", waiting + k, first + k, answer,
+                       fill_edge + 10 + waiting + k));
+      if (waiting + k >= WAITERS && answer != fill_edge + 14)
+        fail($sformatf("fifth lookup accepted at edge %0d, parked behind the fill sampled at %0d, answered at %0d, expected %0d",
+                       first + k, fill_edge, answer, fill_edge + 14));
     end
-    for (int set = 0; set < 256; set++) begin
-      for (int round = 0; round < 5; round++)
-        lookup(key, line_in_set(key, set, 60 + round), round % 4, target + round);
-      target += MISS_PACE;
+  endtask
+
+  // Probe-allocated entries with lookups merging around their fill, then a probe and a demand miss to new
+  // lines in back-to-back slots with two and with one free entry.
+  task automatic probe_races(input logic [31:0] key);
+    logic [29:0] line;
+    longint sampled;
+    set_prefetch(1);
+
+    line = line_in_set(key, 97, 44);
+    hint_lines(60, key, line, 1);
+    wait_fetch(key, line, sampled);
+    merge_around_fill(key, line, sampled + 850, 0, 4);
+    line = line_in_set(key, 98, 44);
+    hint_lines(61, key, line, 1);
+    wait_fetch(key, line, sampled);
+    merge_around_fill(key, line, sampled + 850, 0, 5);
+
+    warm_lines(key, 150, 8, 1, 0);
+    for (int free_entries = 2; free_entries >= 1; free_entries--)
+      for (int probe_first = 1; probe_first >= 0; probe_first--)
+        probe_and_demand(key, free_entries, probe_first);
+    set_prefetch(0);
+  endtask
+
+  // Hits to installed lines fill every slot, so the probe waits at the head of the candidate queue for a
+  // slot left empty next to the slot of a demand miss. The admission rule counts every lookup in L1, hit
+  // or not, so with one free entry the probe enters only in the second of two empty slots.
+  task automatic probe_and_demand(input logic [31:0] key, input int free_entries, input bit probe_first);
+    logic [29:0] probe_line;
+    logic [29:0] demand_line;
+    longint start;
+    longint gap;
+    longint demand_slot;
+    longint probe_slot;
+    longint probe_fetch;
+    longint demand_fetch;
+    int variant;
+    variant = 52 + 2 * free_entries + int'(probe_first);
+    probe_line = line_in_set(key, 160, variant);
+    demand_line = line_in_set(key, 161, variant);
+    fill_table(key, miss_entries - free_entries, 0, variant);
+    start = cycle + 6;
+    gap = start + 30;
+    demand_slot = probe_first ? gap + 3 - free_entries : gap;
+    probe_slot = probe_first ? demand_slot - 1 : gap + 1;
+    for (longint t = start; t < start + 40; t++)
+      if (t == demand_slot)
+        lookup(key, demand_line, 0, t);
+      else if (t < gap || t > gap + 2 - (probe_first ? free_entries : 1))
+        lookup(key, line_in_set(key, 150 + int'(t % 8), 1), int'(t % 4), t);
+    hint_lines(40 + variant % 16, key, probe_line, 1, start + 2);
+    until_cycle(start + 60);
+    probe_fetch = fetch_edge(key, probe_line);
+    demand_fetch = fetch_edge(key, demand_line);
+    if (probe_first) begin
+      if (probe_fetch != probe_slot + 4)
+        fail($sformatf("probe expected in slot %0d, ahead of the demand miss, was fetched at edge %0d, not %0d",
+                       probe_slot, probe_fetch, probe_slot + 4));
+      if (free_entries == 2 && demand_fetch != demand_slot + 4)
+        fail($sformatf("demand miss behind the probe was fetched at edge %0d, not %0d", demand_fetch,
+                       demand_slot + 4));
+      if (free_entries == 1 && demand_fetch >= 0)
+        fail("demand miss behind the probe that took the last entry was fetched before a fill");
+    end else begin
+      if (demand_fetch != demand_slot + 4)
+        fail($sformatf("demand miss in slot %0d was fetched at edge %0d, not %0d", demand_slot, demand_fetch,
+                       demand_slot + 4));
+      if (free_entries == 2 && probe_fetch != probe_slot + 4)
+        fail($sformatf("probe in the empty slot %0d was fetched at edge %0d, not %0d", probe_slot, probe_fetch,
+                       probe_slot + 4));
+      if (free_entries == 1 && probe_fetch >= 0)
+        fail("probe behind the demand miss that took the last entry was fetched before a fill");
     end
     wait_idle();
+    expect_fetched(key, probe_line, "probe next to a demand miss");
+    lookup_line(key, probe_line);
+    lookup_line(key, demand_line);
+    wait_idle();
+  endtask
+
+  // After a flush, four lines into every set, then eight more rounds in which the lines in a chosen order
+  // of ways are hit before the next miss to the set, and at the end every line believed installed is looked
+  // up. Each set sees every order twice, with the first hit one cycle earlier the second time, so that each
+  // pseudo-LRU bit is read after touches in either pair and at either parity of the cycles since. Hits
+  // also land two, three or four slots ahead of the miss's fill, where the fill must see them, and one
+  // slot ahead, where it must not. The model follows the tags and bits exactly and predicts every victim.
+  // Misses are paced to the table's rate, so none parks and every outcome is known.
+  localparam int MISS_PACE = 30;
+  localparam int MISS_TO_FILL_SLOT = 856;
+
+  typedef struct {
+    longint target;
+    line_id_t line;
+    int word;
+  } timed_lookup_t;
+
+  task automatic plru_sweep(input logic [31:0] key);
+    int order[4][4] = '{'{2, 0, 1, -1}, '{0, 2, 3, -1}, '{3, 1, 0, -1}, '{1, 3, 2, 0}};
+    int ahead[4][2] = '{'{3, 0}, '{2, 0}, '{3, 2}, '{4, 1}};
+    timed_lookup_t round_lookups[$];
+    longint target;
+    longint fill_slot;
+    longint unknown_before;
+    int fills_behind_before[4];
+    int way;
+    logic [2:0] state;
+    flush_idle();
+    unknown_before = model.unknown_outcomes;
+    fills_behind_before = model.fills_behind_hit;
+    target = cycle + 8;
+    for (int round = 0; round < 12; round++) begin
+      if (round >= 4) begin
+        wait_idle();
+        model.apply_tag_events(cycle);
+        target = cycle + 8;
+      end
+      round_lookups.delete();
+      for (int set = 0; set < 256; set++) begin
+        if (round >= 4) begin
+          // hits before the miss, then around its fill, each to the way the fill would take next
+          state = model.plru.exists(set) ? model.plru[set] : 3'b000;
+          foreach (order[(set + round) % 4][k])
+            if (order[(set + round) % 4][k] >= 0) begin
+              way = order[(set + round) % 4][k];
+              round_lookups.push_back('{target: target - 4 + k - (k == 0 ? ((set + round) / 4) % 2 : 0),
+                                        line: model.tag_line[4 * set + way], word: k});
+              state = plru_touch(state, way);
+            end
+          fill_slot = target + MISS_TO_FILL_SLOT;
+          foreach (ahead[(set / 2 + round) % 4][k])
+            if (ahead[(set / 2 + round) % 4][k] > 0) begin
+              way = plru_victim(state);
+              round_lookups.push_back('{target: fill_slot - ahead[(set / 2 + round) % 4][k],
+                                        line: model.tag_line[4 * set + way], word: k});
+              state = plru_touch(state, way);
+            end
+        end
+        round_lookups.push_back('{target: target, line: line_id(key, line_in_set(key, set, 60 + round)),
+                                  word: set % 4});
+        target += MISS_PACE;
+      end
+      round_lookups.sort(x) with (x.target);
+      foreach (round_lookups[k])
+        lookup(round_lookups[k].line[61:30], round_lookups[k].line[29:0], round_lookups[k].word,
+               round_lookups[k].target);
+    end
+    wait_idle();
+    model.apply_tag_events(cycle);
+    target = cycle + 8;
+    foreach (model.tag_line[k]) begin
+      lookup(model.tag_line[k][61:30], model.tag_line[k][29:0], k % 4, target);
+      target++;
+    end
+    wait_idle();
+    if (model.unknown_outcomes != unknown_before)
+      fail($sformatf("%0d lookups of the pseudo-LRU sweep had no known outcome", model.unknown_outcomes - unknown_before));
+    for (int d = 2; d <= 3; d++)
+      if (model.fills_behind_hit[d] - fills_behind_before[d] < 64)
+        fail($sformatf("only %0d fills behind a hit to their set %0d slots ahead", model.fills_behind_hit[d] -
+                       fills_behind_before[d], d));
   endtask
 
   // -----------------------------------------------------------------------------------------------
@@ -982,18 +1251,23 @@ module tpf_tb;
     atu.background_enable = 0;
     wait_idle();
 
-    // twelve misses to new lines back to back, every entry pending
+    // Twelve misses to new lines back to back with every entry pending. Each parks, so ready follows the
+    // park rule alone: eight are taken, at one per cycle, and ready falls with four parked.
     fill_table(key, miss_entries, 40, 3);
+    park_rule_accepted = 0;
+    park_rule_edges = 0;
+    park_rule_active = 1;
     for (int k = 0; k < 12; k++)
       lookup(key, line_in_set(key, 120 + k, 4), k % 4, cycle + 3);
     clocks(60);
     read_status(status);
-    if (status[19:16] < 4 || status[19:16] > PARK_DEPTH)
+    park_rule_active = 0;
+    if (park_rule_accepted != PARK_DEPTH)
+      fail($sformatf("%0d of twelve misses to a full table accepted, expected %0d", park_rule_accepted, PARK_DEPTH));
+    if (status[19:16] != PARK_DEPTH)
       fail($sformatf("STATUS park slots in use %0d after twelve misses to a full table", status[19:16]));
     if (status[13:8] != 6'(miss_entries))
       fail($sformatf("STATUS entries in use %0d, expected %0d", status[13:8], miss_entries));
-    if (atu.requests.size() == 0)
-      fail("all twelve misses accepted with a full table: the park buffer would overflow");
     atu.background_enable = 1;
     clocks(200);
     atu.background_enable = 0;
@@ -1035,6 +1309,7 @@ module tpf_tb;
   // Fill errors and stray fills
 
   task automatic test_errors();
+    longint meetings;
     logic [31:0] key;
     longint fetched;
     longint slot;
@@ -1104,6 +1379,62 @@ module tpf_tb;
       lookup_line(key, line_in_set(key, 60 + k, 2));
     wait_idle();
 
+    // A fill sampled at the same edge as the fetch of its id is stray; the real one follows later.
+    for (int k = 0; k < 2; k++) begin
+      meetings = same_edge_meetings;
+      line = line_in_set(key, 70 + k, 4);
+      host.meet_fetch(1);
+      lookup(key, line, k, cycle + 3);
+      wait_idle();
+      if (same_edge_meetings != meetings + 1)
+        fail("no stray fill met the fetch of its id at one edge: the case did not happen");
+      lookup_line(key, line);
+      wait_idle();
+    end
+
+    // A fill sampled at the edge after the fetch answers it, erred or not.
+    for (int k = 0; k < 2; k++) begin
+      meetings = next_edge_fills;
+      line = line_in_set(key, 72 + k, 4);
+      if (k == 1)
+        host.fail_once(key, line);
+      host.meet_fetch(2);
+      lookup(key, line, 2, cycle + 3);
+      lookup(key, line, 3, cycle + 4);
+      wait_idle();
+      if (next_edge_fills != meetings + 1)
+        fail("no fill was sampled at the edge after the fetch of its id: the case did not happen");
+      lookup_line(key, line);
+      wait_idle();
+    end
+
+    // A repeated fill for an id whose fill is in the pipeline is stray, at each edge up to the release
+    // and behind a fill that waited for its slot. fill_ready stays low while the east register holds the
+    // first, so a repeat cannot meet it there.
+    for (int delay = 2; delay <= 6; delay++) begin
+      line = line_in_set(key, 74 + delay, 4);
+      host.duplicate_next_fill(delay);
+      lookup(key, line, delay % 4, cycle + 3);
+      wait_idle();
+      if (host.duplicate_edge != host.duplicate_base_edge + delay)
+        fail($sformatf("repeated fill sampled at edge %0d, %0d after its first, not %0d", host.duplicate_edge,
+                       host.duplicate_edge - host.duplicate_base_edge, delay));
+      lookup_line(key, line);
+      wait_idle();
+    end
+    line = line_in_set(key, 81, 4);
+    host.duplicate_next_fill(2, 1);
+    lookup(key, line_in_set(key, 82, 4), 0, cycle + 3);
+    lookup(key, line, 1, cycle + 4);
+    wait_idle();
+    if (host.duplicate_edge < 0 || fill_slot_of(key, line) == host.duplicate_base_edge + FILL_SLOT_DELAY ||
+        host.duplicate_edge > fill_slot_of(key, line) + 2)
+      fail($sformatf("repeated fill at edge %0d did not meet a delayed first fill (sampled at %0d, slot %0d) before its release",
+                     host.duplicate_edge, host.duplicate_base_edge, fill_slot_of(key, line)));
+    lookup_line(key, line);
+    lookup_line(key, line_in_set(key, 82, 4));
+    wait_idle();
+
     // random errors under load
     host.error_per_mille = 200;
     for (int k = 0; k < 24; k++)
@@ -1124,6 +1455,14 @@ module tpf_tb;
       @(posedge clk);
     if (flushes_done == done_before)
       fail("flush did not end");
+  endtask
+
+  // A flush of the idle block, to start from invalid tags and cleared pseudo-LRU bits.
+  task automatic flush_idle();
+    longint done_before;
+    done_before = flushes_done;
+    reg_write(ADDRESS_CONTROL, {30'b0, 1'b1, model.prefetch_enable});
+    wait_flush_done(done_before);
   endtask
 
   // Polls STATUS while a flush runs; returns what was seen.
@@ -1160,6 +1499,8 @@ module tpf_tb;
     bit saw_flush_busy;
     bit saw_walk_busy;
     int ready_low_run;
+    int in_pipeline;
+    logic [31:0] status;
 
     start(8);
     key = 32'h0f1a_0000;
@@ -1202,6 +1543,32 @@ module tpf_tb;
         fail("ports closed again after the flush: a second flush ran");
     end
     wait_idle();
+
+    // Flush taken with every entry pending, three misses parked and more misses arriving
+    fill_table(key, miss_entries, 20, 7);
+    for (int k = 0; k < 3; k++)
+      lookup(key, line_in_set(key, 110 + k, 7), k % 4, cycle + 2);
+    clocks(30);
+    read_status(status);
+    if (status[19:16] != 3 || status[13:8] != 6'(miss_entries))
+      fail($sformatf("STATUS %h before the flush, expected %0d entries in use and 3 park slots", status, miss_entries));
+    done_before = flushes_done;
+    for (int k = 0; k < 12; k++)
+      lookup(key, line_in_set(key, 120 + k, 7), k % 4, cycle + 2 + 3 * k);
+    reg_write(ADDRESS_CONTROL, 32'h2);
+    watch_flush(done_before, saw_flush_busy, saw_walk_busy);
+    wait_flush_done(done_before);
+    wait_idle();
+    in_pipeline = 0;
+    foreach (model.answers[k])
+      if (model.answers[k].key == key && model.answers[k].page[31:2] >= line_in_set(key, 120, 7) &&
+          model.answers[k].page[31:2] < line_in_set(key, 132, 7) && model.answers[k].accepted >= flush_write_cycle &&
+          model.answers[k].accepted <= flush_write_cycle + FLUSH_CLOSE_CYCLES)
+        in_pipeline++;
+    $display("flush: %0d misses accepted within %0d cycles after the flush was written", in_pipeline,
+             FLUSH_CLOSE_CYCLES);
+    if (in_pipeline == 0)
+      fail("no miss was accepted after the flush was written: the case did not happen");
 
     // flush with hints flowing and probes in flight
     set_prefetch(1);
@@ -1603,12 +1970,32 @@ module tpf_tb;
       fail($sformatf("%s: line %h of key %h was not prefetched", what, line, key));
   endtask
 
+  // Candidates that have left the queue or were dropped: probes issued and dropped, candidates dropped.
+  task automatic candidate_count(output longint sum);
+    longint value;
+    sum = 0;
+    read_counter(COUNT_PROBES, value);
+    sum += value;
+    read_counter(COUNT_PROBES_DROPPED, value);
+    sum += value;
+    read_counter(COUNT_CANDIDATES_DROPPED, value);
+    sum += value;
+  endtask
+
+  task automatic expect_not_fetched(input logic [31:0] key, input logic [29:0] line, input string what);
+    if (model.fetched_lines.exists(line_id(key, line)))
+      fail($sformatf("%s: line %h of key %h was prefetched", what, line, key));
+  endtask
+
   task automatic hint_lines(input int queue, input logic [31:0] key, input logic [29:0] line, input int lines,
                             input longint target = 0);
     sqe.push(queue, key, line_address(line), 32'(lines * 16384), target);
   endtask
 
   task automatic test_prefetch();
+    longint candidates_before;
+    longint candidates_after;
+    longint total_before;
     logic [31:0] key;
     logic [29:0] line;
     logic [29:0] parked_line;
@@ -1712,11 +2099,60 @@ module tpf_tb;
     wait_idle();
     expect_fetched(key + 32'hf0, line_at(14, 24), "stride 4 at full confidence");
 
-    // A cleared stride state has last_line 0, so the first hint sets the stride to first_line[15:0].
+    // The first hint after a clear sets stride 0, so a stride of 5 issues only from the fourth hint.
     for (int k = 1; k <= 3; k++)
       hint_lines(21, key + 32'h100, line_at(13, 5 * k), 1);
     wait_idle();
-    expect_fetched(key + 32'h100, line_at(13, 20), "stride taken from the first hint after a clear");
+    expect_not_fetched(key + 32'h100, line_at(13, 20), "stride after a clear, third hint");
+    hint_lines(21, key + 32'h100, line_at(13, 20), 1);
+    wait_idle();
+    expect_fetched(key + 32'h100, line_at(13, 25), "stride after a clear, fourth hint");
+
+    // A jump whose low 16 bits equal the stride does not fit 16 signed bits, so the stride restarts at 0.
+    for (int k = 0; k < 4; k++)
+      hint_lines(22, key + 32'h110, line_at(15, 7 * k), 1);
+    wait_idle();
+    expect_fetched(key + 32'h110, line_at(15, 28), "stride 7 before a jump");
+    line = line_at(15, 21) + 30'h1_0007;
+    for (int k = 0; k < 3; k++)
+      hint_lines(22, key + 32'h110, line + 30'(7 * k), 1);
+    wait_idle();
+    expect_not_fetched(key + 32'h110, line + 30'd21, "stride after a jump beyond 16 bits, third hint");
+    hint_lines(22, key + 32'h110, line + 30'd21, 1);
+    wait_idle();
+    expect_fetched(key + 32'h110, line + 30'd28, "stride after a jump beyond 16 bits, fourth hint");
+
+    // A sequential hint skips its own lines up to ahead_line. Of three hints of four lines the third pushes
+    // lines 12 to 15 only, and of hints of one and then eight lines the third pushes lines 13 to 20. Of
+    // hints of one and then twenty lines, the second pushes 1 to 8 and 21 to 24, the third 25 to 28 and
+    // 41 to 44.
+    candidate_count(candidates_before);
+    total_before = model.candidate_total;
+    for (int k = 0; k < 3; k++)
+      hint_lines(24, key + 32'h130, line_at(17, 4 * k), 4);
+    hint_lines(23, key + 32'h120, line_at(16, 0), 1);
+    hint_lines(23, key + 32'h120, line_at(16, 1), 8);
+    hint_lines(23, key + 32'h120, line_at(16, 9), 8);
+    wait_idle();
+    hint_lines(25, key + 32'h140, line_at(18, 0), 1);
+    hint_lines(25, key + 32'h140, line_at(18, 1), 20);
+    hint_lines(25, key + 32'h140, line_at(18, 21), 20);
+    wait_idle();
+    for (int k = 0; k <= 15; k++)
+      expect_fetched(key + 32'h130, line_at(17, k), "sequential hints of four lines");
+    for (int k = 0; k <= 20; k++)
+      expect_fetched(key + 32'h120, line_at(16, k), "sequential hints of eight lines");
+    for (int k = 0; k <= 44; k++)
+      if (k <= 8 || (k >= 21 && k <= 28) || k >= 41)
+        expect_fetched(key + 32'h140, line_at(18, k), "sequential hints of twenty lines");
+      else
+        expect_not_fetched(key + 32'h140, line_at(18, k), "sequential hints of twenty lines");
+    candidate_count(candidates_after);
+    if (model.candidate_total - total_before != 58)
+      fail($sformatf("model: %0d candidates from nine sequential hints, expected 58", model.candidate_total - total_before));
+    if (candidates_after - candidates_before != model.candidate_total - total_before)
+      fail($sformatf("%0d candidates from nine sequential hints, expected %0d", candidates_after - candidates_before,
+                     model.candidate_total - total_before));
 
     // no candidates with prefetch off
     set_prefetch(0);
