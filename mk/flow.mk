@@ -1,4 +1,4 @@
-# lowland_tpf physical flow: approved cells, synthesis, floorplan and placement
+# lowland_tpf physical flow: approved cells, synthesis, floorplan, placement, clock tree, routing and GDS
 #
 # A stage runs again only when the content of one of its inputs changes: each stage has a hash file
 # that is rewritten only when the hashes of its inputs differ, and make compares against that file.
@@ -22,13 +22,23 @@ INPUTS_floorplan := $(OPENROAD_INPUTS) $(BUILD)/synth.v flow/stages/floorplan.tc
   flow/lowland_tpf/floorplan.tcl flow/lowland_tpf/pins.tcl flow/lowland_tpf/power.tcl
 INPUTS_place := $(OPENROAD_INPUTS) $(BUILD)/floorplan.odb flow/stages/place.tcl flow/lib/scan.tcl \
   flow/lowland_tpf/pins.tcl
+INPUTS_cts := $(OPENROAD_INPUTS) $(BUILD)/place.odb flow/stages/cts.tcl flow/lowland_tpf/clock.tcl
+INPUTS_grt := $(OPENROAD_INPUTS) $(BUILD)/cts.odb flow/stages/grt.tcl
+INPUTS_route := $(OPENROAD_INPUTS) $(BUILD)/grt.odb flow/stages/route.tcl
+INPUTS_final := $(OPENROAD_INPUTS) $(BUILD)/route.odb flow/stages/final.tcl
+INPUTS_gds := $(BUILD)/final/$(DESIGN).def flow/stages/gds.py
 
-.PHONY: cells synth floorplan place ci-flow check-floorplan FORCE
+.PHONY: cells synth floorplan place cts grt route final gds ci-flow check-floorplan FORCE
 
 cells: $(CELLS)/cells.tcl
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final/$(DESIGN).gds
+gds: $(BUILD)/final/$(DESIGN).gds
 
 # Input hashes
 define hash_inputs
@@ -47,6 +57,11 @@ $(BUILD)/%.hash: FORCE
 $(BUILD)/synth.hash: | $(CELLS)/cells.tcl
 $(BUILD)/floorplan.hash: $(BUILD)/synth.v
 $(BUILD)/place.hash: $(BUILD)/floorplan.odb
+$(BUILD)/cts.hash: $(BUILD)/place.odb
+$(BUILD)/grt.hash: $(BUILD)/cts.odb
+$(BUILD)/route.hash: $(BUILD)/grt.odb
+$(BUILD)/final.hash: $(BUILD)/route.odb
+$(BUILD)/gds.hash: $(BUILD)/final/$(DESIGN).def
 
 # Approved cell list and run-time Liberty
 $(CELLS)/cells.tcl: $(CELLS)/cells.hash
@@ -64,6 +79,29 @@ $(BUILD)/place.odb: $(BUILD)/place.hash
 	$(OPENROAD) flow/stages/place.tcl > $(BUILD)/place.log 2>&1 || (tail -30 $(BUILD)/place.log; exit 1)
 	@grep -E "^(cells all|cells flop|core_area|utilization|flow_|func_)" $(BUILD)/reports/place.txt
 	$(PYTHON_EXE) flow/stages/layout_image.py $(BUILD)/place.def $(BUILD)/place.lefs $(BUILD)/place.png
+
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+	$(OPENROAD) flow/stages/cts.tcl > $(BUILD)/cts.log 2>&1 || (tail -30 $(BUILD)/cts.log; exit 1)
+	@grep -E "^(cells all|cells SL|utilization|flow_|func_)" $(BUILD)/reports/cts.txt
+
+$(BUILD)/grt.odb: $(BUILD)/grt.hash
+	$(OPENROAD) flow/stages/grt.tcl > $(BUILD)/grt.log 2>&1 || (tail -30 $(BUILD)/grt.log; exit 1)
+	@grep -E "^grt:|^flow_|^func_" $(BUILD)/grt.log
+
+$(BUILD)/route.odb: $(BUILD)/route.hash
+	$(OPENROAD) flow/stages/route.tcl > $(BUILD)/route.log 2>&1 || (tail -30 $(BUILD)/route.log; exit 1)
+	@grep -E "DRT-0199|Total wire length|Total number of violations" $(BUILD)/route.log | tail -3
+
+$(BUILD)/final/$(DESIGN).def: $(BUILD)/final.hash
+	$(OPENROAD) flow/stages/final.tcl > $(BUILD)/final.log 2>&1 || (tail -30 $(BUILD)/final.log; exit 1)
+	@grep -E "^(final:|cells all|cells SL|utilization|func_)" $(BUILD)/final.log
+	$(PYTHON_EXE) flow/stages/layout_image.py $@ $(BUILD)/final/$(DESIGN).lefs $(BUILD)/final.png
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/gds.hash
+	$(PYTHON_EXE) flow/stages/gds.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).lefs $(BUILD)/final/$(DESIGN).new.gds \
+	  > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
+	@mv $(BUILD)/final/$(DESIGN).new.gds $@
+	@tail -1 $(BUILD)/gds.log
 
 # CI: synthesis through placement, the flow's own checks, then the floorplan and scan targets
 check-floorplan: $(BUILD)/place.odb

@@ -36,6 +36,12 @@ if {$routed} {
 set clock_tree_built 1
 source flow/sdc/$mode.sdc
 source flow/sdc/lowland_tpf.sdc
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift we leave scan_en
+# free here. The gate is open in shift either way, and the arrivals through it are the same.
+if {$mode eq "scan_shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 
 # Sinks: every flop and latch clock pin and every macro clock pin, clock gates aside

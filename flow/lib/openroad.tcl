@@ -170,7 +170,7 @@ proc flow_insert_buffer {block master net name loads} {
   set xs [lmap load $loads {lindex $load 0}]
   set ys [lmap load $loads {lindex $load 1}]
   set inst [odb::dbInst_create $block $master $name]
-  set branch [odb::dbNet_create $block $name]
+  set branch [odb::dbNet_create $block ${name}_net]
   foreach load $loads {
     set iterm [lindex $load 2]
     $iterm disconnect

@@ -132,6 +132,17 @@ proc scan_strips {flops count} {
   return $strips
 }
 
+# Flops on one clock net stay together, in the order in which the strip first meets each net. A chain
+# then steps between gated branches of the tree only a few times, and each such step needs hold buffers
+# for the skew between the branches.
+proc scan_group_by_clock {order} {
+  set groups [dict create]
+  foreach inst $order {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  return [concat {*}[dict values $groups]]
+}
+
 # A synchronizer's second stage follows its first at once, so the first stage feeds only the second
 proc scan_keep_synchronizers {order second_of} {
   set seconds [dict values $second_of]

@@ -61,3 +61,26 @@ set scan_enable_fanout 24
 set scan_chains_clk 7
 set scan_chains_axi_clk 1
 set synchronizer_inputs {rst_n axi_rst_n}
+
+# Clock tree and timing repair
+# Repair loads both corners with the macros' typical views in each, and SLVT joins the flavours.
+set clock_corners {slow fast}
+set clock_flavours {L R SL}
+set setup_margin 10
+set hold_margin 10
+set hold_buffer_percent 30
+
+# Routing
+set route_adjustment 0.25
+
+# Fill
+# Each flavour has its own implant, so every flavour in use needs its own fill.
+set fill_cells {}
+foreach flavour $clock_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+
+# ECO
+set eco_parasitics build/signoff/full/parasitics

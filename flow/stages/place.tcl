@@ -63,7 +63,7 @@ set chain 0
 set chain_report {}
 foreach {domain count} [list clk $scan_chains_clk axi_clk $scan_chains_axi_clk] {
   foreach strip [scan_strips [dict get $domain_flops $domain] $count] {
-    set order [scan_keep_synchronizers [scan_order_strip $strip $band] $second_of]
+    set order [scan_keep_synchronizers [scan_group_by_clock [scan_order_strip $strip $band]] $second_of]
     scan_stitch $order "scan_in\[$chain\]" "scan_out\[$chain\]"
     lappend chain_report "chain $chain $domain [llength $order] flops"
     incr chain

@@ -52,7 +52,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/lowland_tpf.toml --only lock,design,bench`, the flow through
+It runs `signoff run signoff/lowland_tpf.toml --only lock,design,bench,mutants`, the flow through
 placement with its checks and the floorplan check, and `signoff run --early` on the placed
 database. Other targets: `make synth`, `make floorplan`, `make place`, `make model`.
 `build/` may be a link to a cache folder, since each stage is redone only when the content of its
