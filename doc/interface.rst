@@ -48,7 +48,7 @@ All ports are synchronous to ``clk`` unless stated.
    * - ``lookup_req_ready``
      - out
      - 1
-     - The block takes a lookup at the next edge. Register output.
+     - The block takes a lookup at the next edge. A flop gated by the synchronized reset.
    * - ``lookup_req_key``
      - in
      - 32
@@ -128,7 +128,7 @@ All ports are synchronous to ``clk`` unless stated.
    * - ``fill_ready``
      - out
      - 1
-     - The block takes a fill at the next edge. Register output.
+     - The block takes a fill at the next edge. A flop gated by the synchronized reset.
    * - ``fill_id``
      - in
      - 6

@@ -60,7 +60,8 @@ short:
 
 The budgets are the external delays at the ports, in and out, in the ``clk`` period of 1,176 ps
 (``axi_clk`` period 2,352 ps for the AXI port). Every ``ready`` and ``valid`` that the block drives
-is a register output, and every input link is registered at the edge.
+depends on flops only (a flop, or a flop gated by the synchronized reset), and every input link is
+registered at the edge.
 
 The parameters sit in ``tpf_pkg``.
 
@@ -361,7 +362,7 @@ An allocation at L2 loads ``fetch_valid``, ``fetch_id``, ``fetch_key`` and ``fet
 next edge when the fetch register is empty or is emptied at that edge. Otherwise it sets the
 entry's fetch-pending bit, and a picker loads the lowest-numbered pending entry into the register
 whenever it is free. The allocation path has priority over the picker for the register. The
-requested bit is set at the edge where the fetch is sampled.
+requested bit is set one edge after the edge where the fetch is sampled.
 
 Release
 ~~~~~~~
@@ -385,8 +386,9 @@ is empty. A fill sampled at edge *a* leaves the register at edge *a* + 1 at the 
 fill can be sampled at edge *a* + 2, and one fill waits in the register and one sits in the staging
 registers at most.
 
-In L0 the fill reads its entry's key and line, chooses the victim way of the line's set with the
-pseudo-LRU bits and writes the victim's tag word {1, key, line, 0}. In L2 it writes the line into
+When the fill is given its slot, its entry's key, line and set are registered, and the pseudo-LRU
+bits of the set are read in the cycle before L0. In L0 the fill chooses the victim way from those
+bits and writes the victim's tag word {1, key, line, 0}. In L2 it writes the line into
 the victim's data macro, reads the entry's waiter count and releases the entry. In L3 it reads the
 waiter word, which is captured in flops at L4. An erred fill writes no tag and no data, evicts
 nothing and leaves the pseudo-LRU bits, but it still reads the waiter list and releases the entry.
@@ -739,8 +741,8 @@ is therefore 4 x 850 / (850 + 7) = 3.967 translations per microsecond, 127 M/s a
 3.963 when the probe rides the first wake-up slot (eight cycles). The goal is 3.96. The rate holds
 only while a probe or demand miss is ready for every released entry, which the hint-driven workload
 provides. A parked miss re-enters in slot *f* + 1 like a probe, so a release that goes to it has the
-same turnaround. The margin is small: a probe that enters only to be dropped (its line already
-pending or installed) takes a slot and no entry, and a parked demand miss holds probes back by
+same turnaround. The margin is small. In the workload run the losses are candidates dropped from a full
+candidate queue (632 in the run) and parked demand misses, which hold probes back by
 ``prefetch_reserve``.
 
 Back-to-back hits run at one lookup per cycle with a latency of six cycles. The testbench's

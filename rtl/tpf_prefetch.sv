@@ -59,6 +59,7 @@ module tpf_prefetch
   logic        gated_clk;
   logic        gate_enable;
   logic        discard;
+  logic        hint_ready_flop;
 
   // hint port
   logic        port_valid;
@@ -207,13 +208,16 @@ module tpf_prefetch
   // count assumes that a hint is taken whenever ready is high, because hint_valid arrives late.
   assign hints_in_flight = 4'(port_valid) + 4'(sum_valid) + 4'(update_valid) + 4'(write_valid) + 4'(job_count) + 4'(expanding);
 
+  // The synchronized reset also gates ready, so no hint is taken in the first cycle of a reset.
+  assign hint_ready = hint_ready_flop & ~reset;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      hint_ready <= 1'b0;
+      hint_ready_flop <= 1'b0;
       port_valid <= 1'b0;
     end
     else begin
-      hint_ready <= !walk_busy && !flush_busy && !clear_active && (hints_in_flight + 4'(hint_ready) < 4'(TOKENS));
+      hint_ready_flop <= !walk_busy && !flush_busy && !clear_active && (hints_in_flight + 4'(hint_ready_flop) < 4'(TOKENS));
       port_valid <= hint_valid && hint_ready;
     end
   end
