@@ -38,3 +38,13 @@ after the clock stage. Area is the standard-cell area without taps, fill or macr
      - not run
      - 6,360
      - 43,717
+   * - `place_3 <place_3.rst>`_
+     - afd02af (clean clone, CI)
+     - placement
+     - +49.5 (flow mode +36.5)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,104
+     - 38,597
