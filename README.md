@@ -7,22 +7,22 @@ per-queue sequential and stride detectors, and merges demand misses into fetches
 block is one flat level, `lowland_tpf`, on ASAP7 with the approved cell list at 850 MHz, with 11
 SRAM macros.
 
-![Placed trial](runs/place_2.png)
+![Placed trial](runs/place_3.png)
 
-The block is **not signed off**. The picture is the placed trial (run place_2).
+The block is **not signed off**. The picture is the placed trial of run place_3 (commit afd02af).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1,176 ps | WNS -101 ps after placement, ideal clocks | place_2 |
+| Core clock at SS, 0.63 V, 100 C | 1,176 ps | WNS +49.5 ps after placement, ideal clocks | place_3 |
 | Hold at FF | 0 ps | not run | |
-| Hit latency | 6 cycles | 6 | bench workload, commit e78dd96 |
+| Hit latency | 6 cycles | 6 | bench workload, commit afd02af |
 | Lookups per cycle (back-to-back hits) | 1.0 | 1.0 | bench workload |
 | Translations per us per entry | 3.96 | 3.962 (126.77 with 32 entries) | bench workload |
-| Cells | about 50,000 | 44,475 at synthesis, 43,717 placed | place_2 |
-| Starting utilization, 4:3 outline | 52% | 52.1%, core 231.3 x 173.3 um | place_2 |
-| SLVT share | at most 35% | 0% after placement | place_2 |
+| Cells | about 50,000 | 38,802 at synthesis, 38,597 placed | place_3 |
+| Utilization, 4:3 outline | 52% at start | 52.5% after placement, core 39,590 um2 | place_3 |
+| SLVT share | at most 35% | 0% after placement | place_3 |
 | Instances off the approved list | 0 | not checked | |
 | Static IR drop | 2% per rail | not run | |
 | Idle power share | at most 15% | not run | |
