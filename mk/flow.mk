@@ -27,8 +27,9 @@ INPUTS_grt := $(OPENROAD_INPUTS) $(BUILD)/cts.odb flow/stages/grt.tcl
 INPUTS_route := $(OPENROAD_INPUTS) $(BUILD)/grt.odb flow/stages/route.tcl
 INPUTS_final := $(OPENROAD_INPUTS) $(BUILD)/route.odb flow/stages/final.tcl
 INPUTS_gds := $(BUILD)/final/$(DESIGN).def flow/stages/gds.py
+INPUTS_eco := $(OPENROAD_INPUTS) $(BUILD)/final/$(DESIGN).def flow/stages/eco.tcl flow/lowland_tpf/eco.tcl
 
-.PHONY: cells synth floorplan place cts grt route final gds ci-flow check-floorplan FORCE
+.PHONY: cells synth floorplan place cts grt route final gds eco ci-flow check-floorplan FORCE
 
 cells: $(CELLS)/cells.tcl
 synth: $(BUILD)/synth.v
@@ -39,6 +40,7 @@ grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final/$(DESIGN).gds
 gds: $(BUILD)/final/$(DESIGN).gds
+eco: $(BUILD)/eco/$(DESIGN).gds
 
 # Input hashes
 define hash_inputs
@@ -62,6 +64,7 @@ $(BUILD)/grt.hash: $(BUILD)/cts.odb
 $(BUILD)/route.hash: $(BUILD)/grt.odb
 $(BUILD)/final.hash: $(BUILD)/route.odb
 $(BUILD)/gds.hash: $(BUILD)/final/$(DESIGN).def
+$(BUILD)/eco.hash: $(BUILD)/final/$(DESIGN).def
 
 # Approved cell list and run-time Liberty
 $(CELLS)/cells.tcl: $(CELLS)/cells.hash
@@ -102,6 +105,17 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/gds.hash
 	  > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
 	@mv $(BUILD)/final/$(DESIGN).new.gds $@
 	@tail -1 $(BUILD)/gds.log
+
+# ECO on the routed database, against the parasitics of the last sign-off run
+$(BUILD)/eco/$(DESIGN).def: $(BUILD)/eco.hash
+	$(OPENROAD) flow/stages/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -30 $(BUILD)/eco.log; exit 1)
+	@grep -E "^eco:" $(BUILD)/eco.log
+
+$(BUILD)/eco/$(DESIGN).gds: $(BUILD)/eco/$(DESIGN).def
+	$(PYTHON_EXE) flow/stages/gds.py $< $(BUILD)/eco/$(DESIGN).lefs $(BUILD)/eco/$(DESIGN).new.gds \
+	  > $(BUILD)/eco_gds.log 2>&1 || (tail -20 $(BUILD)/eco_gds.log; exit 1)
+	@mv $(BUILD)/eco/$(DESIGN).new.gds $@
+	@tail -1 $(BUILD)/eco_gds.log
 
 # CI: synthesis through placement, the flow's own checks, then the floorplan and scan targets
 check-floorplan: $(BUILD)/place.odb

@@ -23,6 +23,7 @@ top = layout.top_cell()
 kinds = [
     ("macro", re.compile(r"^fake"), 0x505050),
     ("tap", re.compile(r"^TAPCELL"), 0xc8c8c8),
+    ("fill", re.compile(r"^(FILLER|DECAP)"), 0xf0f0f0),
     ("flop", re.compile(r"^(SDF|DFF)"), 0x3060c0),
     ("clock gate", re.compile(r"^ICG"), 0xe02020),
     ("buffer", re.compile(r"^(BUF|INV|CKINV|HB)"), 0xe0a020),

@@ -1,0 +1,53 @@
+# ECO on the routed database: repair against sign-off's extracted parasitics, incremental route, fill
+source flow/lowland_tpf/setup.tcl
+source $cells_dir/cells.tcl
+source flow/lib/common.tcl
+source flow/lib/openroad.tcl
+set_thread_count $thread_count
+
+set ::clock_tree_built 1
+flow_read_liberty $clock_corners $clock_flavours
+read_db $build_dir/final/$design.odb
+flow_set_dont_use
+read_sdc flow/sdc/lowland_tpf.sdc
+flow_set_rc
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach corner $clock_corners {
+  read_spef -corner $corner $eco_parasitics/$corner_files($corner).spef
+}
+puts "eco: start, setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+  hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+
+# Cells of the routed database stay where they are; only the ECO's own cells are legalized.
+set block [ord::get_db_block]
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+global_route -start_incremental
+source flow/lowland_tpf/eco.tcl
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+set_wire_rc -clock -layer M5
+estimate_parasitics -global_routing
+puts "eco: after repair (global-route estimate), setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+  hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+set eco_dir $build_dir/eco
+file mkdir $eco_dir
+write_db $eco_dir/$design.odb
+write_def $eco_dir/$design.def
+write_verilog $eco_dir/$design.v
+file copy -force $build_dir/final/$design.lefs $eco_dir/$design.lefs

@@ -1,0 +1,22 @@
+# Detailed route on M2 to M7 from the global route's guides
+source flow/lowland_tpf/setup.tcl
+source $cells_dir/cells.tcl
+source flow/lib/common.tcl
+source flow/lib/openroad.tcl
+set_thread_count $thread_count
+
+set ::clock_tree_built 1
+flow_open grt $clock_corners $clock_flavours
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+if {![grt::have_routes]} {
+  error "route: grt.odb holds no global route"
+}
+
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_dir/route_maze.log \
+  -drc_report_iter_step 5 -verbose 1
+
+# Antennas
+# The kit's technology LEF has no antenna rules, so the check is expected to find nothing.
+check_antennas -report_file $build_dir/reports/antenna.txt
+
+flow_save route
