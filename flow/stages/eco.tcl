@@ -22,7 +22,9 @@ puts "eco: start, setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max
 set block [ord::get_db_block]
 remove_fillers
 set held {}
+set masters [dict create]
 foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
@@ -34,6 +36,29 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+
+# Nets on new or resized cells lose their wires, so the router gets fresh pin access on them. Left in
+# place, their old wires stopped the detailed route with DRT-1231 (a pin without an access point).
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 set_wire_rc -clock -layer M5
 estimate_parasitics -global_routing
