@@ -712,6 +712,12 @@ the planned size is corrected and nothing is padded or cut. The routed-to-synthe
 taken from a trial run after the clock tree and hold repair, because the approved list has no delay
 cells and hold buffers are many.
 
+``MISS_ENTRIES`` is 32, the largest legal value, and the count still falls short. The current RTL
+places 38,597 cells (run place_3). The first routed run grew its netlist from 43,215 placed cells to
+51,625 after the clock tree, hold repair and routing (run route_1), a ratio of 1.19, which puts the
+current RTL at about 46,000 routed cells. The planned size is therefore corrected to about 46,000
+instances, and nothing is added to reach 50,000.
+
 Each entry carries four translations per host read, of 1 us (850 cycles from the fetch sampled to
 the fill sampled). Its turnaround beyond the read, counted from the fill sampled at edge 0 to the
 next fetch from the same entry sampled:

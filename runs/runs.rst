@@ -48,3 +48,13 @@ after the clock stage. Area is the standard-cell area without taps, fill or macr
      - not run
      - 6,104
      - 38,597
+   * - `route_1 <route_1.rst>`_
+     - netlist of 7a74ecb, flow d5f09cd
+     - full sign-off, FAIL
+     - -18.9
+     - -0.019
+     - -1.0 (FF)
+     - 0
+     - 0 (router), drc passed
+     - 7,211
+     - 51,625
