@@ -4,7 +4,7 @@ CONFIG := signoff/lowland_tpf.toml
 SIGNOFF_OUT := build/signoff
 PLACED_ODB := build/lowland_tpf/place.odb
 
-.PHONY: all ci check early
+.PHONY: all ci check early signoff
 
 all: place
 
@@ -20,3 +20,10 @@ early: $(PLACED_ODB)
 
 # What CI runs on every landing
 ci: check ci-flow early
+
+# The whole sign-off: layout from a clean checkout, the sign-off command, then our own checks
+signoff: final
+	status=0; \
+	signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

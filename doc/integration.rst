@@ -87,7 +87,9 @@ with the rising edges of ``axi_clk`` on every other rising edge of ``clk``. Path
 clocks are timed inside the block as one ``clk`` period, with no synchronizer, so the skew between
 the two clocks at the block pins must stay within 20 ps. The block's constraints add those 20 ps to
 the uncertainty of every path between the clocks in both directions. Both trees inside the block
-are built to the same insertion delay (to be measured). In ``scan_shift`` both clocks run at
+are meant to be built to the same insertion delay. On the first routed layout (run route_1) the
+mean arrival at the registers at SS was 308.6 ps on ``clk`` and 378.2 ps on ``axi_clk``, so the
+trees are not yet balanced. In ``scan_shift`` both clocks run at
 100 MHz.
 
 
@@ -110,7 +112,7 @@ Test
 Scan is full, with eight chains: chains 0 to 6 on ``clk`` and chain 7 on ``axi_clk``. ``scan_en`` =
 1 and ``test_mode`` = 1 select shift, at 100 MHz with 2.5 ns budgets on every port. The scan flops
 have only an inverted output, so each chain inverts, and the tester patterns must allow for it.
-Chain lengths are to be measured after scan insertion. In functional mode ``scan_en`` and
+On the first routed layout chains 0 to 6 hold 1,123 or 1,124 flops and chain 7 holds 278. In functional mode ``scan_en`` and
 ``test_mode`` must be held at 0.
 
 
@@ -124,8 +126,11 @@ repeat the analysis. The block's limit is 2% static IR drop on each rail, measur
 and the drop in the top's own grid and bumps adds to it, so the top's budget must leave that 2% to
 the block.
 
-At full load we estimate about 21 mW in the macros and 30 mW in standard cells, 1.24 W/mm2. The
-measured sustained and idle power and the static IR drop are to be measured.
+At full load we estimate about 21 mW in the macros and 30 mW in standard cells, 1.24 W/mm2. On the
+first routed layout (run route_1) sign-off measured 50.4 mW on the workload, of which 44.7 mW are
+macros by their stated loads and Liberty, and a static drop of 7.80% on VDD and 7.59% on VSS,
+which is over the limit. The idle standard-cell power was 14.3% of the workload's (the project's
+own check, typical corner).
 
 
 Hand-off
