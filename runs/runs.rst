@@ -58,3 +58,13 @@ after the clock stage. Area is the standard-cell area without taps, fill or macr
      - 0 (router), drc passed
      - 7,211
      - 51,625
+   * - `route_2 <route_2.rst>`_
+     - c5a5eaf, flow d5f09cd
+     - global route (detailed route not finished)
+     - -133.3
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - 46,492
