@@ -13,7 +13,8 @@ The block is **not signed off**. The picture is the first routed layout (run rou
 the netlist of commit 7a74ecb, which is older than the RTL. Its full sign-off run failed on IR
 drop, small setup, hold and slew misses, clock slew and port skew, and on `rtl` and `gatesim`
 because the layout is older than the RTL. Every miss is listed in `signoff/pending`. The RTL is
-not frozen yet.
+not frozen yet. A second layout from the current RTL reached global routing with
+46,492 cells and -133.3 ps at the miss-status compare (run route_2).
 
 ## Targets and results
 
