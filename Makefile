@@ -12,7 +12,7 @@ include $(sort $(wildcard mk/*.mk))
 
 # Sign-off checks on the sources alone
 check:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/check
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/check
 
 # Constraints and taps on the placed database
 early: $(PLACED_ODB)

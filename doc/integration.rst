@@ -10,9 +10,8 @@ marked "to be measured".
 Outline and pins
 ----------------
 
-The outline is a rectangle with a 4:3 aspect, long side east-west. It is planned at about
-234 x 176 um and is fixed from the synthesized area at RTL freeze. All 11 SRAM macros are inside the
-outline.
+The outline is a rectangle with a 4:3 aspect, long side east-west, fixed at RTL freeze: the die is
+231.768 x 174.150 um and the core 229.608 x 171.990 um. All 11 SRAM macros are inside the outline.
 
 .. list-table::
    :header-rows: 1

@@ -762,9 +762,25 @@ Floorplan
 ---------
 
 The outline is a rectangle with a 4:3 aspect, long side east-west, at 52% starting utilization
-with the macros included, and it is fixed at RTL freeze. With 14,551 um2 of macros and about 7,000
-um2 of synthesized cells that is about 41,400 um2, or 234 x 176 um. The synthesized area replaces
-the estimate when the first synthesis has run.
+with the macros included. It is fixed at RTL freeze from the frozen netlist's synthesized area of
+20,594.6 um2 (14,551.3 um2 of macros and 6,043.3 um2 of cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+   * - Die
+     - 231.768
+     - 174.150
+   * - Core
+     - 229.608
+     - 171.990
+
+The core sits 1.08 um (four rows) inside the die on every side, and its area of 39,490.3 um2 gives
+52.2% starting utilization.
 
 .. list-table::
    :header-rows: 1
@@ -820,15 +836,60 @@ Pins: ``lookup_*`` on the west edge, ``hint_*`` on the west half of the north ed
 the upper half and ``fill_*`` on the lower half of the east edge, ``s_axi_*`` on the east half of the
 north edge, clocks at the centre of the north edge, and resets, scan and test on the north edge.
 
-The power grid runs M1 and M2 rails, M5 and M6 straps, sparse M7 straps, and M8 and M9 straps, with
-the supply pins on M9. Macros get M5 straps over their M4 pins. Signals use M2 to M7, and M8 and M9
-carry power only. The top feeds the M9 straps at its bumps: 16 um pads, VDD and VSS each on a 50 um
-grid, the two grids offset by 25 um. IR drop is judged with several feed points on the straps under
-each pad, never with every strap fed along its length. At full load we expect about 21 mW in the
-macros (4 x 3 + 4 x 1.5 + 3 x 1 mW) and about 30 mW in cells, 1.24 W/mm2 over 0.041 mm2. Scaled from
-the kit's 2.7% at 1.6 W/mm2, a single feed point per bump would read about 2.1% against the 2% limit,
-so the M8 and M9 straps are sized for 1.5%. These are estimates until the IR run after the first
-route.
+The power grid runs M1 and M2 rails, M5 and M6 straps, M7 straps and a dense M8 and M9 mesh, with
+the supply pins on M9. Signals use M2 to M7, and M8 and M9 carry power only. The top feeds the M9
+straps at its bumps: 16 um pads, VSS bumps at 24 um plus multiples of 50 um from the die origin in x
+and y, and VDD bumps 25 um further on. IR drop is judged with feed points on the M9 straps under each
+pad, never with every strap fed along its length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 20 46
+
+   * - Straps
+     - Width
+     - Pitch per net
+     - Where
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - on the cell rows
+   * - M5, M6
+     - 0.12, 0.288 um
+     - 5.4 um
+     - core
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - core
+   * - M8, M9
+     - 2.0 um
+     - 5.556 um
+     - core, and M9 out to the die edge
+   * - M5
+     - 0.12 um
+     - 2.7 um
+     - over every macro's M4 supply pins
+   * - M7
+     - 0.544 um
+     - 2.7 um
+     - over the register files, on top of their M5 straps
+
+The M8 and M9 pitch is a ninth of the bump pitch. Because it goes an odd number of times into 50 um,
+every bump lands on the centre of an M9 strap of its own net, and of an M8 strap too except on the
+north edge. Three straps of that net lie under each pad, so a pad feeds up to 15 points. Power takes
+about 10% of M7, 71% of M8 and 72% of M9. The M6 to M7 vias use a 0.078 um cut pitch and the M8 to
+M9 vias 0.114 um, to meet the deck's via spacing.
+
+The grid is sized for the load that sign-off read on the first route, about 50 mW, of which 45 mW is
+in the macros: about 4.3 mW per data macro, 3.8 mW per tag macro, 4.6 mW per detector macro and
+3.2 mW in the waiter macro. The register files draw their share from 100 to 240 um2 each, which is
+why they get M7 straps right over their M5 straps. With one 2 um M8 and M9 strap per net and bump
+row, that run read 7.80% on VDD and 7.59% on VSS. An IR estimate on the placed database of the
+second layout, run like sign-off's check (its layer resistances, the first route's macro power, the
+other 5.7 mW spread over the cells by area, and these feed points), read 7.82% on VDD with the old
+grid and 1.14% on VDD and 0.92% on VSS with this one, worst over the detector macros. These are
+estimates until the IR run after the next route.
 
 
 Protocol models
@@ -965,3 +1026,12 @@ Other decisions that the models forced or confirmed:
   that no allocation of the released entry writes the word before that read.
 - The model re-enters parked misses in order of slot index where the design takes the oldest. The
   order changes no checked property.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at the content of commit c5a5eaf, and the outline above is fixed from its
+netlist. A later change to ``rtl/`` needs a reason from a timing or sign-off report, a design
+review case or a failing test, and the commit that makes it names that reason. Coverage of lines
+and branches over all bench runs is judged by the sign-off command in CI from the freeze on.

@@ -18,7 +18,7 @@ proc flow_liberty {corner flavours} {
 
 # Cells of the dont_use list in the given flavours, and all of every other flavour
 proc flow_dont_use {flavours} {
-  set names $::cells_dont_use
+  set names [concat $::cells_dont_use $::weak_cells]
   foreach flavour {L R SL} {
     if {$flavour ni $flavours} {
       lappend names *_ASAP7_75t_$flavour

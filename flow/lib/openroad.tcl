@@ -15,7 +15,7 @@ proc flow_read_liberty {corners flavours} {
 
 # The flow's dont_use cells that the loaded Liberty still holds
 proc flow_set_dont_use {} {
-  set cells [get_lib_cells -quiet $::cells_dont_use]
+  set cells [get_lib_cells -quiet [concat $::cells_dont_use $::weak_cells]]
   if {[llength $cells]} {
     set_dont_use $cells
   }

@@ -10,6 +10,7 @@ set_wire_rc -clock -layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_macro_buffer BUFx4_ASAP7_75t_L
 
 # Root gates
 # The five group gates go right under the clock pins, so that every branch of a group sits behind its
@@ -58,6 +59,7 @@ puts "clock: [llength $macro_clock_pins] macro clock pins taken off for the buil
 
 # Trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -balance_levels -repair_clock_nets
 
 # Leaves of the tree below a net: the nets of tree buffers that drive registers
@@ -77,7 +79,7 @@ proc clock_leaf_nets {net} {
         if {$next ne "NULL"} {
           lappend pending $next
         }
-      } elseif {[string match SDFH* [$master getName]] || [string match ICG* [$master getName]]} {
+      } elseif {[string match SDFH* [$master getName]]} {
         incr registers
       }
     }
@@ -86,6 +88,15 @@ proc clock_leaf_nets {net} {
     }
   }
   return $leaves
+}
+
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 proc net_driver_location {net} {
@@ -98,21 +109,25 @@ proc net_driver_location {net} {
   return {}
 }
 
+# Each macro pin gets a buffer of its own beside it, fed from the net that drives the nearest register
+# leaf. It is then clocked with the registers around it, neither from a gate-level net of the tree nor at
+# the far end of a shared leaf.
+set macro_index 0
 foreach pair $macro_clock_pins {
   lassign $pair iterm net_name
   set net [$block findNet $net_name]
   set box [[$iterm getInst] getBBox]
-  set best $net
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set best ""
   set best_distance -1
   foreach leaf [clock_leaf_nets $net] {
     set location [net_driver_location $leaf]
     if {$location eq ""} {
       continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
@@ -120,9 +135,99 @@ foreach pair $macro_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]\
-    ([format %.1f [expr {$best_distance / double($::dbu)}]] um)"
+  if {$best eq ""} {
+    error "clock: no register leaf below $net_name"
+  }
+  set input [[net_driver_inst $best] findITerm A]
+  set parent [expr {$input eq "NULL" ? $best : [$input getNet]}]
+  $iterm connect $parent
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  insert_buffer -buffer_cell $clock_macro_buffer -net [$parent getName] -load_pins [list $pin_name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clock_macro_$macro_index -net_name clock_macro_net_$macro_index
+  puts "clock: $pin_name from [$parent getName] beside leaf [$best getName]\
+    ([format %.1f [expr {$best_distance / double($dbu)}]] um)"
+  incr macro_index
+}
+
+# Leaf balance
+# The tree builder balances gated branches against free ones only coarsely. Every leaf whose sinks are
+# clocked well ahead of the clock's late tail gets delay buffers ahead of its driver, at the slow corner.
+# The target is taken once, so that later rounds only correct the count.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+source /opt/signoff/sdc.tcl
+set balance_index 0
+set targets [dict create]
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+  set arrivals [::clock_arrival::latencies]
+  set inserted 0
+  dict for {clock pins} $arrivals {
+    set leaves [dict create]
+    set all {}
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set clock_iterm [$inst findITerm [lindex [split [sta::get_full_name $pin] /] end]]
+      set picoseconds [expr {[dict get $corners slow] * 1e12}]
+      lappend all $picoseconds
+      dict lappend leaves [[$clock_iterm getNet] getName] [list $picoseconds [sta::get_full_name $pin] $clock_iterm]
+    }
+    set all [lsort -real $all]
+    if {![dict exists $targets $clock]} {
+      dict set targets $clock [lindex $all [expr {int($clock_balance_quantile * [llength $all])}]]
+    }
+    set target [dict get $targets $clock]
+    puts "clock: balance round $round, $clock target [format %.1f $target] ps,\
+      spread [format %.1f [lindex $all 0]] to [format %.1f [lindex $all end]] ps"
+    dict for {leaf sinks} $leaves {
+      set times [lmap sink $sinks {lindex $sink 0}]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set count [expr {min(int(($target - $mean) / $clock_balance_step + 0.5), $clock_balance_most)}]
+      if {$mean > $target - $clock_balance_tolerance || $count < 1} {
+        continue
+      }
+      set net [$block findNet $leaf]
+      set driver [net_driver_inst $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set location [net_driver_location $net]
+      set x [expr {[lindex $location 0] / double($dbu)}]
+      set y [expr {[lindex $location 1] / double($dbu)}]
+
+      # A driver that also feeds other branches of the tree (a clock gate, or a buffer with buffers
+      # below it) is not delayed itself: the leaf's registers are split off onto a buffer of their own.
+      set input [$driver findITerm A]
+      if {$input eq "NULL" || [llength [$net getITerms]] - 1 != [llength $sinks]} {
+        set x 0.0
+        set y 0.0
+        foreach sink $sinks {
+          lassign [[lindex $sink 2] getAvgXY] found sink_x sink_y
+          set x [expr {$x + $sink_x / double($dbu) / [llength $sinks]}]
+          set y [expr {$y + $sink_y / double($dbu) / [llength $sinks]}]
+        }
+        insert_buffer -buffer_cell $clock_delay_buffer -net $leaf -load_pins [lmap sink $sinks {lindex $sink 1}] \
+          -location [list $x $y] -buffer_name clock_balance_$balance_index -net_name clock_balance_net_$balance_index
+        set input [[net_driver_inst [[lindex [lindex $sinks 0] 2] getNet]] findITerm A]
+        incr balance_index
+        incr inserted
+        incr count -1
+      }
+      for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell $clock_delay_buffer -net [[$input getNet] getName] \
+          -load_pins [list "[[$input getInst] getName]/[[$input getMTerm] getName]"] -location [list $x $y] \
+          -buffer_name clock_balance_$balance_index -net_name clock_balance_net_$balance_index
+        set input [[net_driver_inst [$input getNet]] findITerm A]
+        incr balance_index
+        incr inserted
+      }
+    }
+  }
+  puts "clock: balance round $round, $inserted delay buffers"
+  if {$inserted == 0} {
+    break
+  }
+  estimate_parasitics -placement
 }
 
 # Insertion delay
@@ -130,8 +235,6 @@ foreach pair $macro_clock_pins {
 # shorter tree gets buffers at its root until the mean register arrivals at the slow corner differ by
 # less than one buffer's delay.
 estimate_parasitics -placement
-set_propagated_clock [all_clocks]
-source /opt/signoff/sdc.tcl
 set delay_buffer_ps 15.0
 for {set round 0} {$round < 24} {incr round} {
   set clk_latency [mean_clock_arrival clk slow]

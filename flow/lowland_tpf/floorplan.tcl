@@ -7,28 +7,17 @@ proc microns {value} {
   return [expr {double($value) / $::dbu}]
 }
 
-proc snap {value pitch} {
-  return [expr {round(floor($value / $pitch + 1e-6) * $pitch * 1000) / 1000.0}]
-}
-
 # Outline
-# The core is sized from the synthesized area, macros included, at the starting utilization, as a 4:3
-# rectangle with its long side east-west.
 set synthesized_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set synthesized_area [expr {$synthesized_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set row_height 0.270
-set site_width 0.054
-set core_area [expr {$synthesized_area / $core_utilization}]
-set core_width [snap [expr {sqrt($core_area / $core_aspect)}] [expr {$site_width * 4}]]
-set core_height [snap [expr {$core_width * $core_aspect}] $row_height]
-set core_margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 odb::dbDoubleProperty_create $block synthesized_area_um2 $synthesized_area
-puts "floorplan: synthesized area [format %.1f $synthesized_area] um2, core $core_width x $core_height um"
+puts "floorplan: synthesized area [format %.1f $synthesized_area] um2, core $core_width x $core_height um,\
+  utilization [format %.1f [expr {100.0 * $synthesized_area / ($core_width * $core_height)}]]%"
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -2,6 +2,9 @@
 
 set design lowland_tpf
 set build_dir build/$design
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+  set build_dir $::env(FLOW_BUILD_DIR)
+}
 set cells_dir build/cells
 set thread_count 8
 set kit_dir $::env(FLOW_HOME)/platforms/asap7
@@ -13,6 +16,9 @@ set macro_liberty [lmap master $macro_masters {string cat $kit_dir/lib/NLDM/$mas
 set macro_lef [lmap master $macro_masters {string cat $kit_dir/lef/$master.lef}]
 
 # Synthesis
+# The five-input NAND and NOR come only at a fifth of unit drive. Placed apart from their loads they gave
+# 680 ps edges that repair left alone, so the flow does not use them. They stay on the approved list.
+set weak_cells {NAND5xp2_ASAP7_75t_* NOR5xp2_ASAP7_75t_*}
 set rtl_files [concat rtl/tpf_pkg.sv [lsort [lsearch -all -inline -not [glob rtl/*.sv] rtl/tpf_pkg.sv]]]
 set synth_period 1176
 set synth_flavours {L R}
@@ -24,6 +30,11 @@ set tie_low_cell {TIELOx1_ASAP7_75t_L L}
 set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
 
 # Floorplan
+# The outline is fixed at RTL freeze: 52% starting utilization of the frozen netlist's 20,594.6 um2,
+# macros included, as a 4:3 core with its long side east-west.
+set core_width 229.608
+set core_height 171.990
+set core_margin 1.080
 set core_utilization 0.52
 set core_aspect 0.75
 set site asap7sc7p5t
@@ -42,11 +53,13 @@ set grid_m5_pitch 5.4
 set grid_m6_width 0.288
 set grid_m6_pitch 5.4
 set grid_m7_width 0.544
-set grid_m7_pitch 43.2
-set grid_m8_width 2.0
-set grid_m9_width 2.0
+set grid_m7_pitch 10.8
 set bump_pitch 50.0
-set bump_offset 25.0
+set bump_offset 24.0
+set grid_m8_width 2.0
+set grid_m8_pitch [expr {$bump_pitch / 9}]
+set grid_m9_width 2.0
+set grid_m9_pitch [expr {$bump_pitch / 9}]
 
 # Placement
 set place_corners {slow}
@@ -65,7 +78,20 @@ set synchronizer_inputs {rst_n axi_rst_n}
 # Clock tree and timing repair
 # Repair loads both corners with the macros' typical views in each, and SLVT joins the flavours.
 set clock_corners {slow fast}
+# Small leaf clusters keep leaf wires short for the clock slew limit at TT. The leaf balance then delays
+# leaves that lead the late tail (the 90th percentile) by more than 8 ps, about 14 ps a buffer.
+set clock_cluster_size 12
+set clock_cluster_diameter 30
+set clock_balance_rounds 2
+set clock_balance_quantile 0.9
+set clock_balance_tolerance 8.0
+set clock_balance_step 14.0
+set clock_balance_most 4
 set clock_flavours {L R SL}
+# Slew and load repair keeps a fifth of the limit in hand, since extraction after routing reads longer
+# edges than the global route's estimate.
+set slew_margin 20
+set cap_margin 20
 set setup_margin 10
 set hold_margin 10
 set hold_buffer_percent 30
@@ -84,3 +110,9 @@ foreach flavour $clock_flavours {
 
 # ECO
 set eco_parasitics build/signoff/full/parasitics
+
+# Experiments
+# A run in its own build folder may override any setting above from a file of its own.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -23,7 +23,7 @@ puts "cts: before repair, setup [format %.1f [sta::time_sta_ui [sta::worst_slack
   hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
 # Timing repair
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 
