@@ -4,7 +4,7 @@ CONFIG := signoff/lowland_tpf.toml
 SIGNOFF_OUT := build/signoff
 PLACED_ODB := build/lowland_tpf/place.odb
 
-.PHONY: all ci check early signoff
+.PHONY: all ci check early signoff signoff-eco
 
 all: place
 
@@ -26,4 +26,11 @@ signoff: final
 	status=0; \
 	signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# The ECO round on the routed database, against the parasitics of the last whole run, and its sign-off
+signoff-eco: eco
+	status=0; \
+	signoff run $(CONFIG) -D layout=eco -j 8 --out $(SIGNOFF_OUT)/eco || status=1; \
+	$(MAKE) own-checks CHECKS_FINAL_DB=build/lowland_tpf/eco/lowland_tpf.odb || status=1; \
 	exit $$status

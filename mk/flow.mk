@@ -27,7 +27,8 @@ INPUTS_grt := $(OPENROAD_INPUTS) $(BUILD)/cts.odb flow/stages/grt.tcl
 INPUTS_route := $(OPENROAD_INPUTS) $(BUILD)/grt.odb flow/stages/route.tcl
 INPUTS_final := $(OPENROAD_INPUTS) $(BUILD)/route.odb flow/stages/final.tcl
 INPUTS_gds := $(BUILD)/final/$(DESIGN).def flow/stages/gds.py
-INPUTS_eco := $(OPENROAD_INPUTS) $(BUILD)/final/$(DESIGN).def flow/stages/eco.tcl flow/lowland_tpf/eco.tcl
+INPUTS_eco := $(OPENROAD_INPUTS) $(BUILD)/final/$(DESIGN).def flow/stages/eco.tcl flow/lowland_tpf/eco.tcl \
+  $(sort $(wildcard build/signoff/full/parasitics/*.spef))
 
 .PHONY: cells synth floorplan place cts grt route final gds eco ci-flow check-floorplan FORCE
 

@@ -7,10 +7,14 @@ related_clocks = [["clk", "axi_clk"]]
 # About 55,000 cells and 11 macros flat: every tool gets three times its usual time
 patience = 3
 
+# The layout handed off: the routed database (final), or the ECO round on it (-D layout=eco)
+[vars]
+layout = "final"
+
 [files]
 synth = "build/lowland_tpf/synth.v"
-odb = "build/lowland_tpf/final/lowland_tpf.odb"
-gds = "build/lowland_tpf/final/lowland_tpf.gds"
+odb = "build/lowland_tpf/$layout/lowland_tpf.odb"
+gds = "build/lowland_tpf/$layout/lowland_tpf.gds"
 
 [[mode]]
 name = "func"

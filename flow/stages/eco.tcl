@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 flow_read_liberty $clock_corners $clock_flavours
 read_db $build_dir/final/$design.odb
 flow_set_dont_use
+read_sdc flow/sdc/func.sdc
 read_sdc flow/sdc/lowland_tpf.sdc
 flow_set_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
