@@ -779,8 +779,9 @@ with the macros included. It is fixed at RTL freeze from the frozen netlist's sy
      - 229.608
      - 171.990
 
-The core sits 1.08 um (four rows) inside the die on every side, and its area of 39,490.3 um2 gives
-52.2% starting utilization.
+The core sits 1.08 um (four rows) inside the die on every side, and its area is 39,490.3 um2. The
+netlist of the final flow, which leaves out the weak five-input gates, synthesizes to 20,603.5 um2,
+so the starting utilization stays at 52.2% (run route_3).
 
 .. list-table::
    :header-rows: 1
