@@ -68,3 +68,13 @@ after the clock stage. Area is the standard-cell area without taps, fill or macr
      - not run
      - not read
      - 46,492
+   * - `route_3 <route_3.rst>`_
+     - c5a5eaf (frozen), flow 4dff47e
+     - detailed route (see the record)
+     - +2.0 after global route
+     - 0
+     - +2.6 (FF, global route)
+     - 0
+     - see the record
+     - 7,096
+     - 48,334

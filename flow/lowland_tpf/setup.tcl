@@ -63,7 +63,11 @@ set grid_m9_pitch [expr {$bump_pitch / 9}]
 
 # Placement
 set place_corners {slow}
-set place_density 0.62
+# The logic spreads into the empty north-east at 45% target density with a site of padding each side.
+# At 62% and no padding, the clock stage's additions left a tenth of the core at 70% cell density, and
+# detailed routing stalled on M2 to M4.
+set place_density 0.45
+set place_padding 1
 set place_flavours {L R}
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}

@@ -24,6 +24,7 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 flow_buffer_tree [[[$block findBTerm scan_en] getNet] getName] $scan_enable_buffers $scan_enable_fanout
 
 # Global placement
+set_placement_padding -global -left $place_padding -right $place_padding
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Scan chains
