@@ -44,6 +44,36 @@ each macro clock pin on a buffer of its own, and delays every leaf that leads th
 more than 8 ps. On the same placement that brought the spread to 391 to 423 ps, with every macro
 inside it.
 
-Detailed routing was much slower than on route_1. Its violations fell 28,161, 12,388 and about
-11,400 over the first three iterations, about an hour each, nearly all on M2 to M4 (end-of-line
-keep-out, spacing and shorts) under the logic packed into the north-west half.
+Detailed routing was much slower than on route_1. Its violations fell 28,161, 12,388, 11,170 and
+5,323 over the first four iterations, 45 to 60 minutes each on 8 threads, nearly all on M2 to M4
+(end-of-line keep-out, spacing and shorts) under the logic packed into the north-west half. The run
+had not finished routing when this record was written, so it has no final database and no sign-off.
+
+The cell density at global route matched route_1's (90th percentile per 10 um bin 0.70, 99th 0.89),
+so the stall is not explained by density alone. Still, the logic leaves the north-east of the core
+empty. A trial on the same floorplan with 45% target density and a site of padding on each side
+(run dens_a, through global route) brought the peaks down after the clock stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Cell density p90 / p99
+     - Pins per 100 um2 p90 / p99
+     - Cells after global route
+     - WNS func SS after global route (ps)
+     - Wire length (um)
+   * - 62%, no padding (route_3)
+     - 0.70 / 0.88
+     - 1,596 / 1,933
+     - 48,334
+     - +2.0
+     - 574,533
+   * - 45%, one site each side (dens_a)
+     - 0.51 / 0.66
+     - 1,182 / 1,444
+     - 48,214
+     - +10.2
+     - 631,504
+
+The flow now places at 45% with that padding. Neither setting has been through detailed routing yet.

@@ -70,11 +70,21 @@ after the clock stage. Area is the standard-cell area without taps, fill or macr
      - 46,492
    * - `route_3 <route_3.rst>`_
      - c5a5eaf (frozen), flow 4dff47e
-     - detailed route (see the record)
+     - detailed route, 5,323 violations after four iterations (not finished)
      - +2.0 after global route
      - 0
      - +2.6 (FF, global route)
      - 0
-     - see the record
+     - not run
      - 7,096
      - 48,334
+   * - `dens_a <route_3.rst>`_
+     - c5a5eaf, flow 4dff47e with 45% placement density and one site of padding
+     - global route
+     - +10.2
+     - 0
+     - not read
+     - 0
+     - not run
+     - 7,122
+     - 48,214
