@@ -76,4 +76,11 @@ empty. A trial on the same floorplan with 45% target density and a site of paddi
      - +10.2
      - 631,504
 
+The placed layouts, before the clock stage (route_3 left, dens_a right):
+
+.. image:: route_3_place.png
+   :width: 48%
+.. image:: dens_a_place.png
+   :width: 48%
+
 The flow now places at 45% with that padding. Neither setting has been through detailed routing yet.
