@@ -41,7 +41,7 @@ routing with the flow of commit 4dff47e. Bench figures are from the frozen RTL.
 | Hit latency | 6 cycles | 6 | bench workload |
 | Lookups per cycle (back-to-back hits) | 1.0 | 1.0 | bench workload |
 | Translations per us per entry | 3.96 | 3.962 (126.77 with 32 entries) | bench workload |
-| Coverage, lines and branches | 90% | 100% and 100% | sign-off coverage check |
+| Coverage, lines and branches | 90% | 100% and 100% | `make check` on the frozen RTL |
 | Instances | about 46,000 planned | 48,334 after global route (48,214 at 45% placement density) | route_3; dens_a |
 | Outline, 4:3, long side east-west | 52% starting utilization | 52.2%, core 229.608 x 171.990 um; 55.2% after global route | route_3 |
 | Layers | signals M2 to M7, M8 and M9 power | 0 overflow in global route; detailed route not converged (5,323 violations after four iterations) | route_3 |
