@@ -44,10 +44,10 @@ each macro clock pin on a buffer of its own, and delays every leaf that leads th
 more than 8 ps. On the same placement that brought the spread to 391 to 423 ps, with every macro
 inside it.
 
-Detailed routing was much slower than on route_1. Its violations fell 28,161, 12,388, 11,170 and
-5,323 over the first four iterations, 45 to 60 minutes each on 8 threads, nearly all on M2 to M4
-(end-of-line keep-out, spacing and shorts) under the logic packed into the north-west half. The run
-had not finished routing when this record was written, so it has no final database and no sign-off.
+Detailed routing was much slower than on route_1. Its violations fell 28,161, 12,388, 11,170,
+5,323 and 4,517 over the first five iterations, 30 to 60 minutes each on 8 threads, nearly all on M2 to M4
+(end-of-line keep-out, spacing and shorts) under the logic packed into the north-west half. The route
+was stopped in its sixth iteration, so the run has no final database and no sign-off.
 
 The cell density at global route matched route_1's (90th percentile per 10 um bin 0.70, 99th 0.89),
 so the stall is not explained by density alone. Still, the logic leaves the north-east of the core

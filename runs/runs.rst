@@ -70,7 +70,7 @@ after the clock stage. Area is the standard-cell area without taps, fill or macr
      - 46,492
    * - `route_3 <route_3.rst>`_
      - c5a5eaf (frozen), flow 4dff47e
-     - detailed route, 5,323 violations after four iterations (not finished)
+     - detailed route, 4,517 violations after five iterations (stopped)
      - +2.0 after global route
      - 0
      - +2.6 (FF, global route)

@@ -16,7 +16,7 @@ failed on IR drop, small setup, hold and slew misses, clock slew and port skew, 
 `gatesim` because the layout is older than the RTL. The flow has since been reworked for those
 misses: a dense M8 and M9 power mesh, balanced clock leaves and repair with slew margin. The layout
 from the frozen RTL with that flow (run route_3) met setup and hold after global routing, but its
-detailed route had not converged after four iterations, so it has no sign-off run yet. Placement
+detailed route had not converged after five iterations, so it has no sign-off run yet. Placement
 now runs at 45% target density, which lowers the peak cell and pin density that the router stalled
 on (trial dens_a, through global route). Every open miss is listed in `signoff/pending`.
 
@@ -44,7 +44,7 @@ routing with the flow of commit 4dff47e. Bench figures are from the frozen RTL.
 | Coverage, lines and branches | 90% | 100% and 100% | `make check` on the frozen RTL |
 | Instances | about 46,000 planned | 48,334 after global route (48,214 at 45% placement density) | route_3; dens_a |
 | Outline, 4:3, long side east-west | 52% starting utilization | 52.2%, core 229.608 x 171.990 um; 55.2% after global route | route_3 |
-| Layers | signals M2 to M7, M8 and M9 power | 0 overflow in global route; detailed route not converged (5,323 violations after four iterations) | route_3 |
+| Layers | signals M2 to M7, M8 and M9 power | 0 overflow in global route; detailed route not converged (4,517 violations after five iterations) | route_3 |
 | DRC, LVS | clean | both passed | route_1 |
 | Static IR drop | 2% per rail | 7.80% VDD, 7.59% VSS on the old grid; 1.14% and 0.92% estimated on the new grid before routing | route_1; route_3 placement |
 | Power, workload | | 50.4 mW (44.7 mW macros) | route_1 |
