@@ -101,7 +101,14 @@ set hold_margin 10
 set hold_buffer_percent 30
 
 # Routing
-set route_adjustment 0.25
+# Global-route capacity held back on each signal layer. M2 and M3 carry the pins and most of the wire,
+# and nearly all of detailed routing's violations on a flat 0.25 (run route_3: 4,517 left after five
+# iterations, M2 to M4); M5 to M7 stood at 11%, 20% and 1% of their capacity. The lower layers give
+# up more so that the global route lifts longer connections upwards.
+set route_adjustment {M2 0.5 M3 0.4 M4 0.3 M5 0.15 M6 0.15 M7 0.15}
+# Detailed routing stops after this many iterations, clean or not, so that a run always ends with a
+# database whose remaining violations sign-off counts.
+set route_iterations 10
 
 # Fill
 # Each flavour has its own implant, so every flavour in use needs its own fill.

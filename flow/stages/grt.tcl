@@ -10,7 +10,9 @@ set ::clock_tree_built 1
 flow_open cts $clock_corners $clock_flavours
 set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Global route
 pin_access
