@@ -66,7 +66,7 @@ estimate_parasitics -global_routing
 puts "eco: after repair (global-route estimate), setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
   hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
