@@ -63,7 +63,9 @@ module tpf_axi_master (
     axi_edge = 0;
     reset_fall_edge = 0;
     reset_rise_edge = -100;
-    in_reset = 1;
+    // The first edge that sees axi_rst_n low is the fall edge, as for every later reset: axi_edge
+    // counts that edge as 1, and the synchronizer samples the reset there.
+    in_reset = 0;
     writes_open = 0;
     reads_open = 0;
     errors = 0;
