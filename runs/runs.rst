@@ -88,3 +88,13 @@ after the clock stage. Area is the standard-cell area without taps, fill or macr
      - not run
      - 7,122
      - 48,214
+   * - `route_4 <route_4.rst>`_
+     - c5a5eaf (frozen), flow 6a3d0bd
+     - full sign-off, FAIL
+     - -7.3
+     - -0.009
+     - -16.8 (FF)
+     - 0
+     - 0 (sign-off; router log 1), drc passed
+     - 7,130
+     - 48,097

@@ -7,18 +7,14 @@ per-queue sequential and stride detectors, and merges demand misses into fetches
 block is one flat level, `lowland_tpf`, on ASAP7 with the approved cell list at 850 MHz, with 11
 SRAM macros.
 
-![Routed layout, run route_1](runs/route_1.png)
+![Routed layout, run route_4](runs/route_4.png)
 
 The block is **not signed off**. The RTL is frozen (content of commit c5a5eaf), and the outline is
 fixed at die 231.768 x 174.150 um and core 229.608 x 171.990 um, 52.2% starting utilization. The
-picture is the first routed layout (run route_1), made from an older netlist. Its full sign-off run
-failed on IR drop, small setup, hold and slew misses, clock slew and port skew, and on `rtl` and
-`gatesim` because the layout is older than the RTL. The flow has since been reworked for those
-misses: a dense M8 and M9 power mesh, balanced clock leaves and repair with slew margin. The layout
-from the frozen RTL with that flow (run route_3) met setup and hold after global routing, but its
-detailed route had not converged after five iterations, so it has no sign-off run yet. Placement
-now runs at 45% target density, which lowers the peak cell and pin density that the router stalled
-on (trial dens_a, through global route). Every open miss is listed in `signoff/pending`.
+picture is run route_4, the first routed layout from the frozen RTL, whose full sign-off run in both
+modes failed on small setup and hold misses, data and clock slew, and on pending rows that it no
+longer needs (IR drop, port skew, `rtl`, record). Every open miss is listed in `signoff/pending`, and
+the run's record is in `runs/route_4.rst`.
 
 ## RTL freeze
 
@@ -29,31 +25,39 @@ coverage from the freeze on.
 
 ## Targets and results
 
-Figures from run route_1 are on the layout of commit 7a74ecb's netlist, checked by `signoff run`
-and by our own scripts (`make own-checks`). Figures from route_3 are the frozen RTL through global
-routing with the flow of commit 4dff47e. Bench figures are from the frozen RTL.
+Figures are from run route_4: the frozen RTL through `make final` with the flow of commit 6a3d0bd,
+then `signoff run signoff/lowland_tpf.toml --record` in both modes and our own checks
+(`make own-checks`) on its final database. Bench figures are from the frozen RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1,176 ps | 0 ps | +2.0 ps after global route; -18.9 ps (1 endpoint) routed | route_3; route_1 |
-| Hold at FF, 8 ps uncertainty | 0 ps | +2.6 ps after global route; -1.0 ps (2 endpoints) routed | route_3; route_1 |
-| Scan shift at 100 MHz | 0 ps | setup met, hold -0.4 ps (1 endpoint) | route_1 |
+| Setup at SS, 0.63 V, 100 C, 1,176 ps | 0 ps | -7.3 ps, TNS -9.2 ps over 3 endpoints; outputs -7.3 ps over 2 | route_4 |
+| Hold at FF, 8 ps uncertainty | 0 ps | -16.8 ps, 11 endpoints, the worst two on scan inputs (-21.2 ps at SS) | route_4 |
+| Scan shift at 100 MHz | 0 ps | setup +424.6 ps; hold as in the functional mode | route_4 |
 | Hit latency | 6 cycles | 6 | bench workload |
 | Lookups per cycle (back-to-back hits) | 1.0 | 1.0 | bench workload |
 | Translations per us per entry | 3.96 | 3.962 (126.77 with 32 entries) | bench workload |
-| Coverage, lines and branches | 90% | 100% and 100% | `make check` on the frozen RTL |
-| Instances | about 46,000 planned | 48,334 after global route (48,214 at 45% placement density) | route_3; dens_a |
-| Outline, 4:3, long side east-west | 52% starting utilization | 52.2%, core 229.608 x 171.990 um; 55.2% after global route | route_3 |
-| Layers | signals M2 to M7, M8 and M9 power | 0 overflow in global route; detailed route not converged (4,517 violations after five iterations) | route_3 |
-| DRC, LVS | clean | both passed | route_1 |
-| Static IR drop | 2% per rail | 7.80% VDD, 7.59% VSS on the old grid; 1.14% and 0.92% estimated on the new grid before routing | route_1; route_3 placement |
-| Power, workload | | 50.4 mW (44.7 mW macros) | route_1 |
-| Idle standard-cell power | at most 15% of workload | 14.3% (typical corner) | route_1, own check |
-| SLVT share | at most 35% | 0.6% (276 of 48,334) after global route | route_3 |
-| Instances off the approved list | 0 | 0 | route_1, own check |
-| Scan chains | full scan | 8 chains, 8,142 flops, all shift back | route_1, own check |
-| Clock slew at TT | 60 ps | 69.9 ps at 17 pins | route_1 |
-| Port register skew | 58.8 ps (5%) | 71.5 ps at 6 of 629 | route_1 |
+| Coverage, lines and branches | 90% | 100% and 100% | route_4 |
+| Instances | about 46,000 planned | 48,097 (38,758 at synthesis) | route_4 |
+| Outline, 4:3, long side east-west | 52% starting utilization | 52.2%, core 229.608 x 171.990 um; 55.3% routed | route_4 |
+| Area | | 7,129.7 um2 of standard cells in a 40,362 um2 die | route_4 |
+| Layers | signals M2 to M7, M8 and M9 power | 0 overflow in global route; 0 router violations read by sign-off | route_4 |
+| DRC, LVS | clean | both passed | route_4 |
+| Static IR drop | 2% per rail | 1.12% VDD (7.83 mV), 0.91% VSS | route_4 |
+| Power, workload | | 50.08 mW (44.68 mW macros, 2.76 mW clock) | route_4 |
+| Idle standard-cell power | at most 15% of workload | 14.0% (typical corner) | route_4, own check |
+| SLVT share | at most 35% | 0.5% | route_4, own check |
+| Instances off the approved list | 0 | 0 | route_4, own check |
+| Scan chains | full scan | 8 chains, 8,256 flops, all shift back | route_4, own check |
+| Signal slew | 320 ps | 70 pins over at SS, worst 375.9 ps | route_4 |
+| Clock slew at TT | 60 ps | 65.5 ps at 16 of 8,256 pins | route_4 |
+| Port register skew | 58.8 ps (5%) | 46.7 ps | route_4 |
+
+Worst paths (sign-off, func mode, SS): setup from `u_issue.l1_line[8]` to
+`u_miss_table.early_match[22]` (-7.3 ps: 1,064 ps of data through two heavily loaded buffers and a
+four-level compare, capture clock 51 ps ahead of launch); output `fetch_key[20]` (-7.3 ps, 236 ps in
+two placement buffers); hold from `u_response.l4_error` to `u_miss_table.entry_line[63]/SI`
+(-21.2 ps at SS). The run's other figures are in `runs/route_4.rst` and `runs/signoff.csv`.
 
 ## Layout of the repository
 
