@@ -88,8 +88,8 @@ by their ``make model`` name.
        ``scan_en`` and ``test_mode`` free so shift paths are repaired. Sign-off holds them by case
        analysis.
      - Scan shift simulation through every chain on the final netlist (all eight chains returned
-       their pattern on route_1); sign-off timing in ``scan_shift`` (route_1: setup met, hold
-       -0.4 ps at one endpoint, listed)
+       their pattern on route_4); sign-off timing in ``scan_shift`` (route_4: setup met, hold
+       -21.2 ps at SS over 3 endpoints, listed)
    * - R9
      - medium
      - Hints to one queue two cycles apart: the second reads the state macro at the edge where the
@@ -104,7 +104,7 @@ by their ``make model`` name.
      - Each bump feeds several points on the straps under its 16 um pad, and the M8 and M9 straps
        are sized for 1.5%.
      - Sign-off IR check with the bump model as sources. The first routed run (route_1) read 7.80%
-       on VDD and 7.59% on VSS, so this row is open in the pending list
+       on VDD and 7.59% on VSS; with the dense M8 and M9 mesh, route_4 reads 1.12% and 0.91%
    * - R11
      - medium
      - A root gate needs its enable about 250 ps before the edge. From ``hint_valid`` (590 ps in)

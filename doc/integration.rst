@@ -86,9 +86,9 @@ with the rising edges of ``axi_clk`` on every other rising edge of ``clk``. Path
 clocks are timed inside the block as one ``clk`` period, with no synchronizer, so the skew between
 the two clocks at the block pins must stay within 20 ps. The block's constraints add those 20 ps to
 the uncertainty of every path between the clocks in both directions. Both trees inside the block
-are meant to be built to the same insertion delay. On the first routed layout (run route_1) the
-mean arrival at the registers at SS was 308.6 ps on ``clk`` and 378.2 ps on ``axi_clk``, so the
-trees are not yet balanced. In ``scan_shift`` both clocks run at
+are built to the same insertion delay. On the first routed layout from the frozen RTL (run
+route_4) the mean arrival at the registers at SS was 394.8 ps on ``clk`` and 384.2 ps on
+``axi_clk`` (route_1: 308.6 and 378.2 ps). In ``scan_shift`` both clocks run at
 100 MHz.
 
 
@@ -125,11 +125,11 @@ repeat the analysis. The block's limit is 2% static IR drop on each rail, measur
 and the drop in the top's own grid and bumps adds to it, so the top's budget must leave that 2% to
 the block.
 
-At full load we estimate about 21 mW in the macros and 30 mW in standard cells, 1.24 W/mm2. On the
-first routed layout (run route_1) sign-off measured 50.4 mW on the workload, of which 44.7 mW are
-macros by their stated loads and Liberty, and a static drop of 7.80% on VDD and 7.59% on VSS,
-which is over the limit. The idle standard-cell power was 14.3% of the workload's (the project's
-own check, typical corner).
+At full load we estimate about 21 mW in the macros and 30 mW in standard cells, 1.24 W/mm2. On
+run route_4 sign-off measured 50.08 mW on the workload, of which 44.68 mW are macros by their
+stated loads and Liberty, and a static drop of 1.12% on VDD and 0.91% on VSS with the bumps as the
+only sources. The idle standard-cell power was 14.0% of the workload's (the project's own check,
+typical corner).
 
 
 Hand-off

@@ -716,7 +716,8 @@ cells and hold buffers are many.
 places 38,597 cells (run place_3). The first routed run grew its netlist from 43,215 placed cells to
 51,625 after the clock tree, hold repair and routing (run route_1), a ratio of 1.19, which puts the
 current RTL at about 46,000 routed cells. The planned size is therefore corrected to about 46,000
-instances, and nothing is added to reach 50,000.
+instances, and nothing is added to reach 50,000. The frozen RTL routed at 48,097 cells (run
+route_4).
 
 Each entry carries four translations per host read, of 1 us (850 cycles from the fetch sampled to
 the fill sampled). Its turnaround beyond the read, counted from the fill sampled at edge 0 to the
