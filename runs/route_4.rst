@@ -117,3 +117,15 @@ of 48,097 standard cells; all 8 chains (8,256 scan flops) shift a 1,204-bit patt
 control output in 867 ``clk`` cycles after both resets; starting utilization 52.2%, placed 52.7%;
 idle standard-cell power 0.644 mW, 14.0% of the workload's 4.604 mW (typical corner); clock report
 in both modes at three corners.
+
+ECO round
+---------
+
+``make signoff-eco`` was started on route_4's final database against its sign-off parasitics (flow
+of commit ae946b6). Repair on those parasitics began at -7.3 ps setup and -21.2 ps hold, mended 37
+slew violations (26 buffers, 6 resized cells), one setup endpoint (a Vt swap) and 142 hold endpoints
+(132 buffers, with 5 ps of margin at both corners), and left 342 nets to reroute. Its detailed route
+then worked over the whole die: 2,183 violations after the first iteration (31 minutes) and 1,937
+at 40% of the second (16 minutes more). It was stopped there, so the round has no database and no
+sign-off; the new cells' pins under the existing wires are the likely cause of the violations, which
+was not checked.

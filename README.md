@@ -13,8 +13,10 @@ The block is **not signed off**. The RTL is frozen (content of commit c5a5eaf), 
 fixed at die 231.768 x 174.150 um and core 229.608 x 171.990 um, 52.2% starting utilization. The
 picture is run route_4, the first routed layout from the frozen RTL, whose full sign-off run in both
 modes failed on small setup and hold misses, data and clock slew, and on pending rows that it no
-longer needs (IR drop, port skew, `rtl`, record). Every open miss is listed in `signoff/pending`, and
-the run's record is in `runs/route_4.rst`.
+longer needed (IR drop, port skew, `rtl`, record; since removed). Its synthesized netlist also
+failed the gate-level runs through a fault of the bench's reset window, since corrected. An ECO
+round on it was stopped in its detailed route and has no result. Every open miss is listed in
+`signoff/pending`, and the run's record is in `runs/route_4.rst`.
 
 ## RTL freeze
 
