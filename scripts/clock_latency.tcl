@@ -99,4 +99,25 @@ foreach sink $sinks {
   set slew [get_property $pin slew_max]
   puts "SINK $class $full_name $clocks $on_port $early $late $slew"
 }
-puts "DONE $mode $corner [llength $sinks] sinks [sta::unit_scale_abbreviation time]"
+# Every other pin of the clock tree: the inputs of its buffers, gates and inverters on clock nets
+set sink_pins [dict create]
+foreach sink $sinks {
+  dict set sink_pins [lindex $sink 3] 1
+}
+set tree_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [dict exists $sink_pins $iterm]} {
+      continue
+    }
+    set full_name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    set pin [get_pins -quiet $full_name]
+    set slew [expr {$pin eq "" ? "-" : [get_property $pin slew_max]}]
+    puts "TREE $full_name $slew"
+    incr tree_count
+  }
+}
+puts "DONE $mode $corner [llength $sinks] sinks [sta::unit_scale_abbreviation time] $tree_count tree"

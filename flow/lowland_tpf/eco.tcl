@@ -17,7 +17,17 @@ proc eco_master_flavour {inst step} {
   if {$index < 0 || $index >= [llength $::eco_flavours]} {
     return ""
   }
-  return [[ord::get_db] findMaster $stem[lindex $::eco_flavours $index]]
+  # Only a cell of the approved list
+  set name $stem[lindex $::eco_flavours $index]
+  if {[lsearch -exact $::cells_dont_use $name] >= 0} {
+    return ""
+  }
+  foreach pattern $::weak_cells {
+    if {[string match $pattern $name]} {
+      return ""
+    }
+  }
+  return [[ord::get_db] findMaster $name]
 }
 
 proc eco_mode_slacks {} {
@@ -137,4 +147,92 @@ foreach {mode case} {func 0 scan_shift 1} {
     }
   }
 }
+# Clock slew at the slow corner
+# Sign-off judges the slew at register clock pins at TT; the tree is to meet the same 60 ps at SS, at
+# every pin of the tree: buffer and gate inputs, register and macro clock pins. The driver of a clock
+# net with a pin over the target goes to a faster flavour, worst net first, while the worst setup and
+# hold in both modes hold up. A faster driver also sharpens the input of the stage after it.
+proc eco_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "" && $pin ne "NULL"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc eco_net_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+proc eco_clock_slews {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set slew [eco_net_slew [eco_clock_pins $net]]
+    if {$slew > $::eco_clock_slew_target} {
+      lappend nets [list $net $slew]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $nets]
+}
+set eco_clock_slew_target [expr {60.0 * (1 - $eco_slew_margin / 100.0)}]
+set clock_nets [eco_clock_slews]
+puts "eco: clock slew, [llength $clock_nets] clock nets with a pin over\
+  [format %.1f $eco_clock_slew_target] ps, worst [format %.1f [lindex $clock_nets 0 1]] ps"
+proc eco_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Where the driver is already the fastest flavour, its own driver goes faster, for a sharper input edge,
+# up to three stages back
+proc eco_upstream_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      return [eco_net_driver [$iterm getNet]]
+    }
+  }
+  return ""
+}
+foreach item $clock_nets {
+  set net [lindex $item 0]
+  set pins [eco_clock_pins $net]
+  set driver [eco_net_driver $net]
+  for {set stage 0} {$stage < 3 && $driver ne ""} {incr stage} {
+    while {[eco_net_slew $pins] > $eco_clock_slew_target
+           && [eco_try $driver -1 [list expr "-\[eco_net_slew {$pins}\]"] 1e9]} {}
+    if {[eco_net_slew $pins] <= $eco_clock_slew_target} {
+      break
+    }
+    set driver [eco_upstream_driver $driver]
+  }
+}
+set clock_nets [eco_clock_slews]
+puts "eco: clock slew, [llength $clock_nets] clock nets left with a pin over\
+  [format %.1f $eco_clock_slew_target] ps[expr {[llength $clock_nets] ?\
+  ", worst [format %.1f [lindex $clock_nets 0 1]] ps on [[lindex $clock_nets 0 0] getName]" : ""}]"
+foreach item [lrange $clock_nets 0 19] {
+  puts "eco: clock slew left [format %.1f [lindex $item 1]] ps on [[lindex $item 0] getName]"
+}
+
 puts "eco: $eco_swaps flavour swaps"
