@@ -19,9 +19,10 @@ VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .pg.v)
 VIEWS_SPEF := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.spef)
 VIEWS_SDC := $(VIEWS_MODES:%=$(VIEWS_DIR)/$(DESIGN)_%.sdc)
 VIEWS_LIBERTY := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.lib)
-VIEWS_FILES := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIBERTY)
+VIEWS_CELLS := $(VIEWS_DIR)/$(DESIGN)_cells.rpt
+VIEWS_FILES := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIBERTY) $(VIEWS_CELLS)
 
-.PHONY: views own-views check-scripts-views
+.PHONY: views own-views check-scripts-views pin-map
 
 views: $(VIEWS_FILES)
 	@ls -l $(VIEWS_FILES)
@@ -56,6 +57,15 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) flow/stages/views_sdc.tc
 	$(VIEWS_ENV) VIEWS_MODE=$* $(VIEWS_OPENROAD) flow/stages/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1)
 
+# The cell-list check of the hand-off database, shipped as its report: the approved list's rules as derived
+# from the installed kit, instances by master, the SLVT share and the verdict. A failing check ships nothing.
+$(VIEWS_CELLS): $(VIEWS_DB) scripts/check_cells.tcl $(CELLS)/approved.txt
+	@mkdir -p $(VIEWS_WORK) $(@D)
+	CHECK_CELLS_DB=$(VIEWS_DB) $(VIEWS_OPENROAD) scripts/check_cells.tcl > $(VIEWS_WORK)/cells.rpt 2>&1 \
+	  || (tail -5 $(VIEWS_WORK)/cells.rpt; exit 1)
+	@grep "^check_cells: PASS" $(VIEWS_WORK)/cells.rpt
+	@grep -v -E "^(OpenROAD|Features|This program|Type 'help'|\[INFO ODB)" $(VIEWS_WORK)/cells.rpt > $@
+
 # Timing models, one corner in each session
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/$(DESIGN)_func.sdc flow/stages/views_timing.tcl $(VIEWS_SCRIPTS)
 	@mkdir -p $(VIEWS_WORK)
@@ -88,3 +98,7 @@ check-scripts-views: views
 	$(call checks_expect_fail,views_sdc_outside,check_views,lowland_tpf_func.sdc:3 is not a plain constraint,$(call VIEWS_CASE_CHECK,sdc_outside) --only sdc)
 	$(call checks_expect_fail,views_spef_net_missing,check_views,1 driven nets with loads have no SPEF net,$(call VIEWS_CASE_CHECK,spef_net_missing) --only spef --corners SS)
 	$(call checks_expect_fail,views_lib_arc_changed,check_views,model differs from flat timing by 25.0 ps,$(call VIEWS_CASE_CHECK,lib_arc_changed) --only liberty --corners SS)
+
+# Pin map for the integration notes, from the abstract; RUN names the run in its title note
+pin-map: $(VIEWS_DIR)/$(DESIGN).lef
+	$(PYTHON_EXE) scripts/pin_map.py $< $(if $(RUN), --source " of run $(RUN)") > doc/pin_map.rst

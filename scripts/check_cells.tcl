@@ -91,6 +91,44 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Rules of the approved list, as flow/cells/approved.tcl derived them from the installed kit
+puts "approved list: $approved_file, [dict size $approved] cells"
+puts "rules: every cell of the kit's standard-cell LEFs and Liberty ($::env(FLOW_HOME)/platforms/asap7),\
+  less fractional drives xp33, xp5 and xp67 other than fillers, AOI and OAI cells of more than four inputs,\
+  and flops with an asynchronous set or reset; SLVT at most ${slvt_limit}% of the standard cells"
+set log_file [file join [file dirname $approved_file] approved.log]
+set removed_file [file join [file dirname $approved_file] removed.txt]
+if {![file exists $log_file] || ![file exists $removed_file]} {
+  finish FAIL "no record of the approved list's derivation ($log_file, $removed_file)"
+}
+set channel [open $log_file]
+foreach line [split [string trim [read $channel]] \n] {
+  puts "derivation: $line"
+}
+close $channel
+set channel [open $removed_file]
+set removed_reasons [dict create]
+foreach line [split [string trim [read $channel]] \n] {
+  lassign [split $line \t] name reason
+  regsub { x[0-9p]+$| xp[0-9]+$} $reason {} reason
+  regsub {^[A-Z0-9]+ has ([0-9]+) inputs$} $reason {AOI or OAI with \1 inputs} reason
+  dict incr removed_reasons $reason
+}
+close $channel
+dict for {reason count} $removed_reasons {
+  puts [format "removed: %4d cells, %s" $count $reason]
+}
+
+# Instances by master
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict incr masters [[$inst getMaster] getName]
+}
+foreach name [lsort [dict keys $masters]] {
+  puts [format "master %-32s %7d%s" $name [dict get $masters $name] \
+    [expr {[dict exists $off_list $name] ? "  OFF THE LIST" : ""}]]
+}
+
 # Report
 set standard_count [dict get $counts standard]
 dict for {class count} $counts {
