@@ -42,8 +42,14 @@ The outline is a rectangle with a 4:3 aspect, long side east-west, fixed at RTL 
      - east, lower half
      - host read engine
 
-Signal pins are on layers M4 and M5. The block routes signals on M2 to M7 only, and M8 and M9 carry
-its power grid, so the top must not route signals over the block on M8 or M9.
+Signal pins are on layers M4 and M5, on the outline itself. The order of the pins within each
+group is the pin placer's, and the pin map (Lowland-TPF pin map) gives each bus with its edge, layer
+and span. The abstract has every pin's exact shape.
+
+The block routes signals on M2 to M7 only, and M8 and M9 carry its power grid. The abstract
+obstructs M1 to M8 over the whole outline and M9 between the supply straps, so the top places
+nothing inside the outline and routes no signal over it on any layer. The top reaches each pin from
+outside the outline on the pin's own layer, and needs no other keep-out around the block.
 
 
 Port timing

@@ -1,10 +1,10 @@
 Lowland-TPF interface
 =====================
 
-Lowland-TPF is seen from outside through five valid/ready links in the core clock ``clk``, one
-AXI4-Lite slave in ``axi_clk``, two resets and the scan ports. This document gives what is
-visible at those ports, fully enough to verify the block from them. How the block produces it is
-in the specification.
+Lowland-TPF is seen from outside through four valid/ready links in the core clock ``clk`` (lookup
+request, hint, fetch and fill), a lookup response with valid only, one AXI4-Lite slave in
+``axi_clk``, two resets and the scan ports. This document gives what is visible at those ports,
+fully enough to verify the block from them. How the block produces it is in the specification.
 
 Throughout, edge *t* is the rising ``clk`` edge that starts cycle *t*. A transfer on a valid/ready
 link happens at an edge where ``valid`` and ``ready`` are both high, and we say the transfer is
@@ -14,169 +14,338 @@ link happens at an edge where ``valid`` and ``ready`` are both high, and we say 
 Ports
 -----
 
-All ports are synchronous to ``clk`` unless stated.
+The Clock column names the clock that samples an input or launches an output. The Reset column
+gives the value that an output takes during a reset of its own clock domain, from the time given
+under *Reset at the ports*. An output marked none has no reset and is meaningful only while its
+valid is high.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 8 8 60
+   :widths: 22 6 7 12 7 46
 
    * - Port
      - Dir
      - Width
+     - Clock
+     - Reset
      - Function
    * - ``clk``
      - in
      - 1
+     - 
+     - 
      - Core clock, 850 MHz (1,176 ps).
    * - ``axi_clk``
      - in
      - 1
+     - 
+     - 
      - AXI4-Lite clock, 425 MHz, from the same source as ``clk``. Its rising edges fall on every
        other rising edge of ``clk``.
    * - ``rst_n``
      - in
      - 1
+     - async
+     - 
      - Core reset, active low, asynchronous at the boundary.
    * - ``axi_rst_n``
      - in
      - 1
+     - async
+     - 
      - AXI reset, active low, asynchronous at the boundary.
    * - ``lookup_req_valid``
      - in
      - 1
+     - ``clk``
+     - 
      - A demand lookup is offered.
    * - ``lookup_req_ready``
      - out
      - 1
-     - The block takes a lookup at the next edge. A flop gated by the synchronized reset.
+     - ``clk``
+     - 0
+     - The block takes a lookup at the next edge. A flop gated by the synchronized core reset.
    * - ``lookup_req_key``
      - in
      - 32
+     - ``clk``
+     - 
      - Memory key.
    * - ``lookup_req_page``
      - in
      - 32
+     - ``clk``
+     - 
      - Page index. The line is ``page[31:2]`` and the word in the line is ``page[1:0]``.
    * - ``lookup_req_tag``
      - in
      - 8
+     - ``clk``
+     - 
      - Returned with the response.
    * - ``lookup_rsp_valid``
      - out
      - 1
+     - ``clk``
+     - 0
      - A response is on the port for this cycle. There is no ready. Register output.
    * - ``lookup_rsp_tag``
      - out
      - 8
-     - Tag of the answered lookup.
+     - ``clk``
+     - none
+     - Tag of the answered lookup. Register output.
    * - ``lookup_rsp_entry``
      - out
      - 64
+     - ``clk``
+     - none
      - Translation entry, word ``page[1:0]`` of the line. 0 when ``lookup_rsp_error`` is high.
+       Register output.
    * - ``lookup_rsp_error``
      - out
      - 1
-     - The fill of the line came back with an error.
+     - ``clk``
+     - 0
+     - The fill of the line came back with an error. Register output, which keeps its value between
+       responses.
    * - ``hint_valid``
      - in
      - 1
+     - ``clk``
+     - 
      - A gather-list hint is offered.
    * - ``hint_ready``
      - out
      - 1
-     - The block takes a hint at the next edge. Register output.
+     - ``clk``
+     - 0
+     - The block takes a hint at the next edge. A flop gated by the synchronized core reset.
    * - ``hint_queue``
      - in
      - 6
+     - ``clk``
+     - 
      - Send queue of the hint.
    * - ``hint_key``
      - in
      - 32
+     - ``clk``
+     - 
      - Memory key of the hint.
    * - ``hint_addr``
      - in
      - 64
+     - ``clk``
+     - 
      - Start address in bytes.
    * - ``hint_length``
      - in
      - 32
+     - ``clk``
+     - 
      - Length in bytes.
    * - ``fetch_valid``
      - out
      - 1
+     - ``clk``
+     - 0
      - A line fetch is requested. Register output.
    * - ``fetch_ready``
      - in
      - 1
+     - ``clk``
+     - 
      - The host read engine takes the fetch at the next edge.
    * - ``fetch_id``
      - out
      - 6
+     - ``clk``
+     - none
      - Miss-status entry index, returned with the fill. Always below ``MISS_ENTRIES``.
    * - ``fetch_key``
      - out
      - 32
+     - ``clk``
+     - none
      - Memory key of the line.
    * - ``fetch_line``
      - out
      - 30
+     - ``clk``
+     - none
      - Line index (page index divided by four).
    * - ``fill_valid``
      - in
      - 1
+     - ``clk``
+     - 
      - A line fill is offered.
    * - ``fill_ready``
      - out
      - 1
-     - The block takes a fill at the next edge. A flop gated by the synchronized reset.
+     - ``clk``
+     - 0
+     - The block takes a fill at the next edge. A flop gated by the synchronized core reset.
    * - ``fill_id``
      - in
      - 6
+     - ``clk``
+     - 
      - Entry index of the fetch that this fill answers.
    * - ``fill_data``
      - in
      - 256
+     - ``clk``
+     - 
      - The line. Word *w* of the line is ``fill_data[64*w +: 64]``.
    * - ``fill_error``
      - in
      - 1
+     - ``clk``
+     - 
      - The host read failed. ``fill_data`` is ignored.
-   * - ``s_axi_aw*``
+   * - ``s_axi_awvalid``
+     - in
+     - 1
+     - ``axi_clk``
      - 
+     - Write address valid.
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - ``axi_clk``
+     - 0
+     - Write address ready.
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+     - ``axi_clk``
      - 
-     - ``awvalid`` (in), ``awready`` (out), ``awaddr[11:0]`` (in), ``awprot[2:0]`` (in, ignored).
-       AXI4-Lite, ``axi_clk``.
-   * - ``s_axi_w*``
+     - Write byte address. Bits [1:0] are ignored.
+   * - ``s_axi_awprot``
+     - in
+     - 3
+     - ``axi_clk``
      - 
+     - Ignored.
+   * - ``s_axi_wvalid``
+     - in
+     - 1
+     - ``axi_clk``
      - 
-     - ``wvalid`` (in), ``wready`` (out), ``wdata[31:0]`` (in), ``wstrb[3:0]`` (in).
-   * - ``s_axi_b*``
+     - Write data valid.
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - ``axi_clk``
+     - 0
+     - Write data ready.
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - ``axi_clk``
      - 
+     - Write data.
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - ``axi_clk``
      - 
-     - ``bvalid`` (out), ``bready`` (in), ``bresp[1:0]`` (out).
-   * - ``s_axi_ar*``
+     - Byte strobes. Only ``wstrb[0]`` is used.
+   * - ``s_axi_bvalid``
+     - out
+     - 1
+     - ``axi_clk``
+     - 0
+     - Write response valid.
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - ``axi_clk``
      - 
+     - Write response ready.
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - 0
+     - ``OKAY`` (``2'b00``) or ``SLVERR`` (``2'b10``).
+   * - ``s_axi_arvalid``
+     - in
+     - 1
+     - ``axi_clk``
      - 
-     - ``arvalid`` (in), ``arready`` (out), ``araddr[11:0]`` (in), ``arprot[2:0]`` (in, ignored).
-   * - ``s_axi_r*``
+     - Read address valid.
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - ``axi_clk``
+     - 0
+     - Read address ready.
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - ``axi_clk``
      - 
+     - Read byte address. Bits [1:0] are ignored.
+   * - ``s_axi_arprot``
+     - in
+     - 3
+     - ``axi_clk``
      - 
-     - ``rvalid`` (out), ``rready`` (in), ``rdata[31:0]`` (out), ``rresp[1:0]`` (out).
+     - Ignored.
+   * - ``s_axi_rvalid``
+     - out
+     - 1
+     - ``axi_clk``
+     - 0
+     - Read data valid.
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - ``axi_clk``
+     - 
+     - Read data ready.
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``axi_clk``
+     - 0
+     - Read data.
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - 0
+     - ``OKAY`` (``2'b00``) or ``SLVERR`` (``2'b10``).
    * - ``scan_en``
      - in
      - 1
-     - Scan shift enable. Held 0 in functional mode.
+     - ``clk``
+     - 
+     - Scan shift enable, held 0 in functional mode and 1 in shift. In the RTL it drives the test
+       enable of every root clock gate, so it holds the gated clocks running.
    * - ``test_mode``
      - in
      - 1
-     - Test mode. Held 0 in functional mode.
+     - ``clk``
+     - 
+     - Test mode, held 0 in functional mode and 1 in shift. It drives nothing inside the block and
+       serves the constraints only.
    * - ``scan_in``
      - in
      - 8
-     - Scan chain inputs. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``axi_clk``.
+     - ``clk``, [7] ``axi_clk``
+     - 
+     - Scan chain inputs, unused in the RTL. Scan insertion stitches chains 0 to 6 on ``clk`` flops
+       and chain 7 on ``axi_clk`` flops.
    * - ``scan_out``
      - out
      - 8
+     - ``clk``, [7] ``axi_clk``
+     - 0
      - Scan chain outputs. Tied low in the RTL until scan insertion.
 
 
@@ -185,16 +354,17 @@ Handshakes
 
 Every ``ready`` and every ``valid`` that the block drives depends on flops only, never on an input
 in the same cycle. ``lookup_req_ready``, ``hint_ready``, ``fill_ready``, ``fetch_valid`` and
-``lookup_rsp_valid`` are flop outputs, at most gated by the synchronized core reset, and the AXI
-readies are decoded from the slave's state flops. The block never waits for a ``valid`` before
-raising its ``ready``.
+``lookup_rsp_valid`` are flop outputs, at most gated by the synchronized core reset. The AXI
+readies are decoded from the slave's state flops and its synchronized reset, and ``bvalid`` and
+``rvalid`` are flops. The block never waits for a ``valid`` before raising its ``ready``.
 
 On the input links (lookup request, hint, fill) the block takes whatever is on the port at an
 edge where ``valid`` and ``ready`` are both high. It does not rely on the source holding
 ``valid`` or the payload between transfers, so a source may withdraw an offer.
 
 On the fetch link the block holds ``fetch_valid`` and the payload unchanged from the cycle it
-raises ``fetch_valid`` until the edge where ``fetch_ready`` is high.
+raises ``fetch_valid`` until the edge where ``fetch_ready`` is high. Only a core reset, which the
+host read engine shares, lowers ``fetch_valid`` earlier.
 
 The lookup response has no ready. ``lookup_rsp_valid`` is high for exactly one cycle per response,
 and the ATU samples it at the next edge. Responses return out of order and are matched by tag.
@@ -232,10 +402,18 @@ line is installed at that time. Whether a lookup hits does not change the data t
 Hints
 ~~~~~
 
-``hint_ready`` is low while the core is in reset or walks its tags, while a flush is pending, and
-while the block expands the previous hint into prefetch candidates. A hint with ``hint_length`` = 0
-is accepted and has no other effect. Hints have no response. Their effect is visible only as fetch
-requests and in the counters.
+The block holds at most three hints at once. A hint is held from its sampling edge until it has
+been turned into prefetch candidates, that is until its last candidate has been pushed into the
+candidate queue or dropped. A hint with ``hint_length`` = 0 is held for one cycle only, and while
+``prefetch_enable`` is 0 a hint is let go once it has updated the detectors. ``hint_ready`` for
+cycle *n* + 1 is high only if the hints held in cycle *n*, plus the hint that may be sampled at edge
+*n* + 1 (one whenever ``hint_ready`` is high in cycle *n*), plus one, is at most three. So a hint
+that expands into many candidates closes the port only once two more hints are behind it.
+
+``hint_ready`` is also low while the core is in reset or walks its tags, and while a flush is
+pending or running. A hint with ``hint_length`` = 0 is accepted and counted (counter 10) and has no
+other effect. Hints have no response. Their effect is visible only as fetch requests and in the
+counters. Which lines a hint turns into probes is given in the specification under *Prefetch*.
 
 Fetch requests
 ~~~~~~~~~~~~~~
@@ -244,9 +422,10 @@ The block requests a line when a demand miss or a prefetch probe allocates a mis
 ``fetch_id`` names the entry, and ``fetch_key`` and ``fetch_line`` the line. The fetch register is
 loaded at the edge after the allocation if it is empty or is emptied at that edge. For a demand
 lookup sampled at edge *t* that allocates an entry, ``fetch_valid`` is high in cycle *t* + 3 at the
-earliest. Entries whose fetch could not be loaded at once wait and are sent later in order of
-entry index. While an entry is pending its line is fetched once, so the block never holds two
-outstanding fetches for one line.
+earliest. Entries whose fetch could not be loaded at once wait and are sent later, lowest entry
+index first. An allocation that finds the register free goes ahead of the entries that wait.
+While an entry is pending its line is fetched once, so the block never holds two outstanding
+fetches for one line.
 
 Fills and wake-ups
 ~~~~~~~~~~~~~~~~~~
@@ -254,8 +433,14 @@ Fills and wake-ups
 ``fill_ready`` is high in every cycle in which the east-edge fill register is empty. It is low
 while that register holds a fill, during a core reset and until the tag walk that follows it has
 ended, and during the tag walk of a flush. A fill sampled at edge *a* leaves the register at edge
-*a* + 1 at the earliest, so the next fill can be sampled at edge *a* + 2. Fills enter the pipeline at
-least six cycles apart, so the port takes at most one fill in six cycles in steady state.
+*a* + 1 at the earliest, so the next fill can be sampled at edge *a* + 2. Fills that answer a fetch
+enter the pipeline at least six cycles apart, so the port takes at most one of them in six cycles
+in steady state. A stray fill always leaves the register at the next edge.
+
+``fill_ready`` follows the walk one cycle late. At the start of a flush walk it is still high in
+the first cycle in which ``walk_busy`` (``STATUS[0]``) is high, so one fill can be sampled at the
+edge that ends that cycle. That fill is stray, because a flush walk starts only when no entry is
+pending.
 
 A fill sampled at edge *a* normally owns pipeline slot *f* = *a* + 2. It is later only when the
 previous fill's slot is less than six cycles before, or a walk owns the slot. The fill installs
@@ -276,12 +461,17 @@ AXI4-Lite
 ~~~~~~~~~
 
 The slave follows AXI4-Lite in ``axi_clk``. It takes the write address and write data in either
-order and responds on B once both have been taken. It handles one write and one read at a time,
-and each in turn. Responses are ``OKAY`` (``2'b00``) or ``SLVERR`` (``2'b10``). ``s_axi_awprot``
-and ``s_axi_arprot`` are ignored, and so are address bits [1:0]. Every writable field sits in byte
-0, so a write changes a register only when ``wstrb[0]`` is high, and the other strobes have no
-effect. While ``axi_rst_n`` is asserted, and until its synchronizer has released, ``awready``,
-``wready`` and ``arready`` are low and ``bvalid`` and ``rvalid`` are low.
+order. The write takes effect, and ``bvalid`` rises, at the edge after the later of the two
+transfers. ``awready`` is low from a write address transfer until the B transfer of that write, and
+``wready`` likewise from a write data transfer. A read takes the register value in the cycle that
+starts at its address transfer, and ``rvalid`` rises at the edge that ends that cycle. ``arready``
+is low from the read address transfer until the R transfer. So the slave handles one write and
+one read at a time, and a write and a read can be in progress together. Responses are ``OKAY``
+(``2'b00``) or ``SLVERR`` (``2'b10``). ``s_axi_awprot`` and ``s_axi_arprot`` are ignored, and so
+are address bits [1:0]. Every writable field sits in byte 0, so a write changes a register only
+when ``wstrb[0]`` is high, and the other strobes have no effect. While the AXI reset acts (see
+*Reset at the ports*), ``awready``, ``wready`` and ``arready`` are low and ``bvalid`` and ``rvalid``
+are low.
 
 
 Registers
@@ -289,7 +479,9 @@ Registers
 
 Registers are 32 bits wide at byte addresses. A read of an unmapped address returns 0 with
 ``SLVERR``. A write to an unmapped address is ignored and answered with ``SLVERR``. A write to a
-read-only register is ignored and answered with ``OKAY``. Fields not listed read 0.
+read-only register is ignored and answered with ``OKAY``. A write uses only the bits of its
+register's fields and ignores the others. Fields not listed read 0. The RW registers take their
+reset values at an AXI reset, and ``STATUS`` and the counters follow the core reset.
 
 .. list-table::
    :header-rows: 1
@@ -309,31 +501,34 @@ read-only register is ignored and answered with ``OKAY``. Fields not listed read
      - ``CONTROL``
      - RW
      - 0x1
-     - [0] ``prefetch_enable``. [1] ``flush``: writing 1 starts a flush, reads 1 while it is
-       pending or running.
+     - [0] ``prefetch_enable``. While it is 0, hints still update the detectors but add no
+       prefetch candidates. [1] ``flush``: writing 1 starts a flush, reads 1 while it is pending or
+       running.
    * - 0x008
      - ``STATUS``
      - RO
-     - 
+     - 0x1
      - [0] ``walk_busy``. [1] ``flush_busy``. [13:8] miss-status entries in use. [19:16] park
        slots in use.
    * - 0x00C
      - ``PAGE_SHIFT``
      - RW
      - 12
-     - [5:0] log2 of the page size in bytes, 12 to 32. A write of any other value is ignored
-       (``OKAY``).
+     - [5:0] log2 of the page size in bytes, 12 to 32. A write whose bits [5:0] hold any other
+       value is ignored (``OKAY``).
    * - 0x010
      - ``PREFETCH_DISTANCE``
      - RW
      - 4
-     - [3:0] lines that the sequential detector runs ahead, 1 to 15. A write of 0 stores 1.
+     - [3:0] lines that the sequential detector runs ahead, 1 to 15. A write whose bits [3:0] are
+       0 stores 1.
    * - 0x014
      - ``PREFETCH_RESERVE``
      - RW
      - 2
-     - [4:0] entries kept for demand misses while one is parked, 1 to ``MISS_ENTRIES``. A write of
-       0 stores 1. A write above ``MISS_ENTRIES`` is ignored (``OKAY``).
+     - [4:0] entries kept for demand misses while one is parked, 1 to 31. A write whose bits [4:0]
+       are 0 stores 1, and one whose bits [4:0] exceed ``MISS_ENTRIES`` is ignored (``OKAY``). Bits
+       above [4:0] are not checked, so a write of 32 stores 1.
    * - 0x018
      - ``MISS_ENTRIES``
      - RO
@@ -353,8 +548,8 @@ read-only register is ignored and answered with ``OKAY``. Fields not listed read
        ``COUNTER_k_LOW``.
 
 The counters are 48 bits wide, count in ``clk``, start from 0 after a core reset and wrap. The
-snapshots return to 0 at a core reset or an AXI reset. Counter addresses run from 0x100 to 0x15C,
-and 0x160 to 0xFFC are unmapped.
+snapshots return to 0 at a core reset or an AXI reset. Counter addresses run from 0x100 to 0x15C.
+Addresses 0x01C to 0x0FC and 0x160 to 0xFFC are unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -447,8 +642,9 @@ Each has one outcome, or the order is free and either outcome is correct.
        re-enter oldest first, and one that still finds no entry parks again in the same slot.
        Parked misses are always answered, because every pending entry has an outstanding fetch.
    * - Fill against walk
-     - No fill is taken during a walk, because ``fill_ready`` is low. A walk after a flush starts
-       only when no entry is pending, so no fill is owed then.
+     - No fill is taken during the walk after a reset, because ``fill_ready`` is low. A walk after a
+       flush starts only when no entry is pending, so no fill is owed then. The one fill that can
+       still be sampled at its start is stray, and it is dropped and counted.
    * - Probe against demand on one line
      - Whichever reaches the miss-status compare first allocates. A demand lookup that comes second
        merges. A probe that comes second is dropped. In both orders exactly one fetch is sent for
@@ -458,9 +654,9 @@ Each has one outcome, or the order is free and either outcome is correct.
        parks. While any demand lookup is parked, a probe allocates only if more than
        ``PREFETCH_RESERVE`` entries are free.
    * - Fill error
-     - The line is not installed, no line is evicted and the pseudo-LRU bits are unchanged. Every merged lookup is answered with
-       ``lookup_rsp_error`` = 1 and entry 0. The entry is released, and the next lookup to the line
-       allocates an entry and fetches it again.
+     - The line is not installed, no line is evicted and the pseudo-LRU bits are unchanged. Every
+       merged lookup is answered with ``lookup_rsp_error`` = 1 and entry 0. The entry is released,
+       and the next lookup to the line allocates an entry and fetches it again.
    * - Stray fill
      - Accepted, dropped and counted. It never answers a lookup, and a later fill for the same id is
        judged afresh.
@@ -472,19 +668,25 @@ Each has one outcome, or the order is free and either outcome is correct.
      - Accesses complete normally. From three ``clk`` cycles after ``rst_n`` falls until the walk
        after the reset has ended, every counter reads 0 and ``STATUS[0]`` reads 1. ``CONTROL``,
        ``PAGE_SHIFT``, ``PREFETCH_DISTANCE`` and ``PREFETCH_RESERVE`` keep their values, and writes
-       to them take effect. A flush written while the core is in reset is ignored. Within three
+       to them take effect. A flush written while the core is in reset is ignored, and a flush that
+       was pending or running is abandoned, so ``CONTROL[1]`` and ``STATUS[1]`` read 0. Within three
        ``clk`` cycles of either edge of ``rst_n`` the order is free.
+   * - AXI write against read of one register
+     - A read returns the written value when the later of the write's address and data transfers
+       was sampled at an earlier ``axi_clk`` edge than the read address, and the old value
+       otherwise.
    * - Core traffic against AXI reset
-     - The core keeps running and sees the default register values from two ``axi_clk`` cycles
+     - The core keeps running and sees the default register values from three ``axi_clk`` cycles
        after ``axi_rst_n`` falls. An AXI reset never starts a flush, and a running flush completes.
    * - Flush against traffic
      - ``lookup_req_ready`` and ``hint_ready`` are low from at most eight ``clk`` cycles after the
-       later of the write address and write data transfers, until the flush ends. Lookups accepted before then, and parked ones,
-       still allocate, are fetched and filled, and are answered normally. Fills are taken while
-       entries are pending. Prefetch candidates are discarded, and no probe allocates. When no
-       entry is pending and the park buffer and the first three pipeline stages are empty, the
-       tags and the detector states are walked to invalid (256 cycles). Then ``flush_busy`` falls
-       and the ports reopen. The first lookup to any line after the flush misses.
+       later of the write address and write data transfers, until the flush ends. Lookups accepted
+       before then, and parked ones, still allocate, are fetched and filled, and are answered
+       normally. Fills are taken while entries are pending. No probe allocates, and the prefetch
+       candidates wait unused until the walk starts and discards them. When no entry is pending
+       and the park buffer and the first three pipeline stages are empty, the tags and the
+       detector states are walked to invalid (256 cycles). Then ``flush_busy`` falls and the ports
+       reopen. The first lookup to any line after the flush misses.
 
 
 Reset at the ports
@@ -495,14 +697,17 @@ cycles), alone or together.
 
 From three ``clk`` cycles after ``rst_n`` falls, ``lookup_req_ready``, ``hint_ready``,
 ``fill_ready``, ``lookup_rsp_valid`` and ``fetch_valid`` are low, and they stay low until the tag
-walk has ended. The walk ends at most 264 ``clk`` cycles after the first ``clk`` edge at which
-``rst_n`` is high, and the first lookup after it is taken at the first edge where
+walk has ended. The other ``clk`` outputs take the values in the Reset column of the port table at
+the same time. Lookups, hints and fills taken before then are dropped, and a lookup that had not
+been answered gets no response. The walk ends at most 264 ``clk`` cycles after the first ``clk``
+edge at which ``rst_n`` is high, and the first lookup after it is taken at the first edge where
 ``lookup_req_ready`` is high. Every line is then invalid, every counter reads 0 and every detector
 is cleared. The register values in ``axi_clk`` are kept.
 
-From two ``axi_clk`` cycles after ``axi_rst_n`` falls until two ``axi_clk`` cycles after it rises,
-the AXI port takes no transfer and drives no response, and the registers read their reset values
-afterwards. An AXI transfer that was in progress when ``axi_rst_n`` fell is abandoned, and the
+From three ``axi_clk`` cycles after ``axi_rst_n`` falls until two ``axi_clk`` cycles after it
+rises, the AXI port takes no transfer and drives no response, and its outputs hold the values in
+the Reset column. The registers hold their reset values from three ``axi_clk`` cycles after the
+fall. An AXI transfer that was in progress when ``axi_rst_n`` fell is abandoned, and the
 master must start it again.
 
 The host read engine shares the core reset, so it has no fetch outstanding after one. Outputs

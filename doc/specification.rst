@@ -381,8 +381,9 @@ after the edge that samples the fetch, so a fill sampled at the same edge as the
 stray, and a fill sampled one edge later is the first that counts. The message model showed that one
 of the two must be chosen (see *Protocol models*). Any other fill reserves a slot as described under
 *L0 schedule*, and its data moves into a staging register in each pair channel on its way to the
-data macros. ``fill_ready`` is a plain register, high in every cycle in which the east-edge register
-is empty. A fill sampled at edge *a* leaves the register at edge *a* + 1 at the earliest, so the next
+data macros. ``fill_ready`` is a register, gated by the synchronized core reset, and high in every cycle in
+which the east-edge register is empty. It follows the walk one cycle late, so one fill can be taken
+in the first cycle of a walk; such a fill is always stray and is counted as one. A fill sampled at edge *a* leaves the register at edge *a* + 1 at the earliest, so the next
 fill can be sampled at edge *a* + 2, and one fill waits in the register and one sits in the staging
 registers at most.
 
@@ -489,9 +490,12 @@ Candidate queue and probes
 
 A hint's candidates are pushed one per cycle into the 16-entry candidate queue in this order: its
 own lines, the sequential detector's lines in ascending order, then the stride candidate. A
-candidate that finds the queue full is dropped and counted (counter 11). ``hint_ready`` stays low
-until the hint's last candidate has been pushed or dropped, so a hint with *c* candidates holds the
-port for about *c* cycles. The queue does not remove duplicate lines, because a probe for a line
+candidate that finds the queue full is dropped and counted (counter 11). The prefetch unit holds
+at most three hints at once, from the sampling edge until the last candidate has been pushed or
+dropped, and ``hint_ready`` is a register that is low for the next cycle once the hints held, the one
+that may be sampled next and one more would exceed three (see the interface, section Hints). A stream
+of hints with *c* candidates each is therefore taken at about one hint every *c* cycles. The queue does
+not remove duplicate lines, because a probe for a line
 that is installed or pending is dropped at L2.
 
 The head of the queue sits in the probe register and enters L0 in a slot that the schedule leaves
@@ -521,7 +525,8 @@ A flush is requested from ``tpf_csr`` by a toggle. When the core sees the toggle
 own copy it takes the request, raises ``flush_busy`` and then:
 
 1. stops new lookups and hints (``lookup_req_ready`` and ``hint_ready`` low from the next decided
-   slot), discards the candidate queue and any hint being expanded, and stops probe allocation;
+   slot) and stops probe allocation; the candidate queue and any hint being expanded wait, unused,
+   and are discarded when the walk starts;
 2. lets every accepted lookup complete: lookups in the pipeline and in the park buffer still
    merge, allocate and park, fetches are sent and fills are taken and answered;
 3. waits until no entry is valid, and the park buffer, L0 to L2, the fetch register and the fill
