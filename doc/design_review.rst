@@ -1,14 +1,13 @@
 Lowland-TPF design review
 =========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases
-through it. Rows R1 to R13 are the faults found then. Rows S1 to S5 come from the review of the
-changes that followed, which moved the L0 schedule, the park buffer and the pipeline depth. Rows C1
-to C4 come from the review of the clock plan after the first routed layout from the frozen RTL
-(run route_4). Each
-row gives the failing case, its severity, the fix now in the specification (or why there is none),
-and what covers it. Testbench runs are named by their ``+test`` argument, and protocol model runs
-by their ``make model`` name.
+The plan was reviewed against the requirements before design work, by working concrete cases through
+it. Rows R1 to R13 are the faults found then. Rows S1 to S5 come from the review of the changes that
+followed, which moved the L0 schedule, the park buffer and the pipeline depth. Rows C1 to C4 come
+from the review of the clock plan after the first routed layout from the frozen RTL (run route_4),
+and C5 from the clock report of the next one (route_5). Each row gives the failing case, its
+severity, the fix now in the specification (or why there is none), and what covers it. Testbench
+runs are named by their ``+test`` argument, and protocol model runs by their ``make model`` name.
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +182,10 @@ by their ``make model`` name.
      - Registers hung on an upper level of a tree, and leaves with long wires, reach 65 to 83 ps of
        clock-pin slew, over the 60 ps limit at TT, even at the largest buffer.
      - Drivers over 50 ps at SS are sized up, and pins that stay over move to a buffer of their own
-       at their centre, before and after the leaf balance.
-     - Sign-off ``clocks`` (slew at TT); clock report (worst slew at each corner)
+       at their centre, before and after the leaf balance. On the routed layout the ECO stage swaps
+       the driver of any clock net over 57 ps at SS to a faster flavour, and its own driver where
+       it is already SLVT.
+     - Sign-off ``clocks`` (slew at TT); clock report (fails over 60 ps at any corner and mode)
    * - C3
      - medium
      - The leaf balance delays any leaf ahead of the late tail, and so delays the launch clock of a
@@ -203,3 +204,14 @@ by their ``make model`` name.
        20 ps pin skew in their uncertainty besides.
      - Clock report (difference of means at each corner); sign-off setup and hold across the
        crossing
+   * - C5
+     - medium
+     - Inside the tree, buffer and gate inputs see far more slew than the clock pins: on route_5 up
+       to 143.6 ps at SS at the buffers below the miss-table group gate (``ICGx2``, three loads on
+       long wires) and 124.3 ps at the macro clock buffers of the issue tree, 47 pins over 60 ps at
+       TT. Slow edges there widen the tree's on-chip variation, which the 5% derate covers only on
+       average.
+     - Open. The ECO's flavour swaps bring the worst down by about a quarter but cannot reach 60 ps;
+       a larger root gate and a limit on the upper-level wire length in the tree builder are needed
+       and were not run.
+     - Clock report (tree pins, reported but not judged)

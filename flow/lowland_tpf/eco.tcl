@@ -43,7 +43,7 @@ proc eco_mode_slacks {} {
 }
 
 # Try a swap and keep it if the measure improves and the worst slacks in both modes hold up
-proc eco_try {inst step measure {floor ""}} {
+proc eco_try {inst step measure {floor ""} {gain 0.0}} {
   set master [eco_master_flavour $inst $step]
   if {$master eq ""} {
     return 0
@@ -57,7 +57,7 @@ proc eco_try {inst step measure {floor ""}} {
   if {$floor eq ""} {
     set floor [expr {min($hold, $after)}]
   }
-  if {$after > $before && $new_setup >= min($setup, $::eco_setup_margin) && $new_hold >= min($hold, $floor)} {
+  if {$after > $before + $gain && $new_setup >= min($setup, $::eco_setup_margin) && $new_hold >= min($hold, $floor)} {
     puts "eco: [$inst getName] [$old getName] to [$master getName], [format %.1f $before] to [format %.1f $after]"
     incr ::eco_swaps
     return 1
@@ -152,6 +152,8 @@ foreach {mode case} {func 0 scan_shift 1} {
 # every pin of the tree: buffer and gate inputs, register and macro clock pins. The driver of a clock
 # net with a pin over the target goes to a faster flavour, worst net first, while the worst setup and
 # hold in both modes hold up. A faster driver also sharpens the input of the stage after it.
+# A swap must gain at least half a picosecond, since every SLVT clock buffer adds leakage and moves
+# its registers' arrival.
 proc eco_clock_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -220,7 +222,7 @@ foreach item $clock_nets {
   set driver [eco_net_driver $net]
   for {set stage 0} {$stage < 3 && $driver ne ""} {incr stage} {
     while {[eco_net_slew $pins] > $eco_clock_slew_target
-           && [eco_try $driver -1 [list expr "-\[eco_net_slew {$pins}\]"] 1e9]} {}
+           && [eco_try $driver -1 [list expr "-\[eco_net_slew {$pins}\]"] 1e9 0.5]} {}
     if {[eco_net_slew $pins] <= $eco_clock_slew_target} {
       break
     }
