@@ -87,6 +87,45 @@ foreach pin [get_pins -of_objects [get_cells *]] {
   }
 }
 
+# Setup, in the functional mode
+# On each path under the margin, the cells of the data path from the launching register on go to a
+# faster flavour, each swap kept only if its endpoint gains and worst setup and hold get no worse.
+for {set round 0} {$round < 3} {incr round} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set paths [find_timing_paths -path_delay max -group_path_count 20 -slack_max $eco_setup_margin -sort_by_slack]
+  set work {}
+  foreach path $paths {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {[sta::find_pin $endpoint] eq "NULL" || [sta::find_pin $endpoint] eq ""} {
+      continue
+    }
+    set cells {}
+    foreach point [get_property $path points] {
+      if {[catch {sta::sta_to_db_inst [[get_property $point pin] instance]} inst]} {
+        continue
+      }
+      if {$inst ne "NULL" && $inst ne "" && [lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
+      }
+    }
+    lappend work [list $endpoint [lrange $cells 0 end-1]]
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  puts "eco: setup, round $round, [llength $work] paths under [format %.1f $eco_setup_margin] ps"
+  if {![llength $work]} {
+    break
+  }
+  foreach item $work {
+    lassign $item endpoint cells
+    set measure "set_case_analysis 0 \[get_ports {scan_en test_mode}\];\
+      set slack \[get_property \[sta::find_pin {$endpoint}\] slack_max\];\
+      unset_case_analysis \[get_ports {scan_en test_mode}\]; set slack"
+    foreach inst $cells {
+      while {[eco_try $inst -1 $measure 1e9 0.1]} {}
+    }
+  }
+}
+
 # Hold, in both modes
 # On each path under the margin, the cells of the data path from the launching register on go to a
 # slower flavour, the buffer that clocks the capturing register to a faster one, and the buffer that
