@@ -97,7 +97,9 @@ the registers is 392.5 ps on ``clk`` and 384.7 ps on ``axi_clk`` at SS, 287.5 an
 and 229.3 and 225.5 ps at FF; the top balances its clock pins to these insertion delays.
 
 Hold inside the block keeps +10.0 ps at SS, +6.2 ps at TT and +4.4 ps at FF in both modes (route_5,
-worst at ``scan_in[1]`` into a scan input). Flat timing at the top usually reads a few picoseconds
+worst at ``scan_in[1]`` into a scan input). The layout that ``make signoff`` rebuilds from a clean
+checkout (route_6) keeps only +0.2 ps at TT and +0.9 ps at FF on the same input and misses by 3.1 ps
+at SS, so it is not signed off, and a top must not take its views until that is mended. Flat timing at the top usually reads a few picoseconds
 worse than the block alone, so the top must recheck hold across the block's pins flat at FF.
 In ``scan_shift`` both clocks run at
 100 MHz.

@@ -927,6 +927,13 @@ Three steps of our own follow the build.
   the slow corner get delay buffers (``BUFx4``, about 14 ps each, at most four), and the clock-pin
   slew step runs again on them.
 
+On the routed layout the ECO stage swaps the drivers of clock nets with a pin over 57 ps at SS to a
+faster flavour (see *Timing closure*). On route_6 it took the worst clock pin at SS to 54.3 ps on
+registers and 56.5 ps on macros. It cannot mend a leaf whose driver is far from its registers and
+already SLVT: on route_5 the ``port_line`` leaf, driven from 55 um away, stayed at 61.0 ps at SS. The
+inner pins of the tree (buffer and gate inputs) are not held to 60 ps, and read up to 121.6 ps at SS
+on route_6.
+
 Last, the two trees are brought to the same mean register arrival at the slow corner, since every
 path between ``clk`` and ``axi_clk`` is timed in one ``clk`` period. ``clk`` reaches about 8,000
 registers through a root gate, the register-level gates and up to seven levels of buffers, about
@@ -997,13 +1004,25 @@ before detailed routing with sign-off's extraction of the routed layout, endpoin
      - 50 ps at SS against 60 ps at TT
 
 Hold at SS has the widest tail because its near-critical endpoints are few and most are scan hops
-between units over long wires. The tail beyond each margin is left to the ECO stage. It reads the final
-stage's extraction, which is sign-off's, and swaps threshold flavours only (L, R and SL share one
-layout), so every wire stays: slow drivers go faster, and on hold paths within 5 ps the launching
-cells go slower, the capturing clock buffer faster and the launching one slower, each swap kept only
-if its endpoint improves and the worst slacks in both modes get no worse. On route_5 it made 27 swaps
-and closed hold from -2.8 ps to +4.4 ps and the last slew pin from 336.9 ps to 270.5 ps. Of the 64 pins over 320 ps at SS in route_4, all
-but one already read over 256 ps in the flow's estimate: timing repair had resized their drivers
+between units over long wires. The tail beyond each margin is left to the ECO stage. It reads the
+final stage's extraction, which is sign-off's, and swaps threshold flavours only (L, R and SL share
+one layout), so every wire stays. It works in four steps, each swap kept only if the figure that it
+is made for gains and the worst setup and hold in both modes get no worse:
+
+1. Slew. The driver of a pin over 304 ps (320 ps less 5%) goes faster.
+2. Setup. On each functional path under 5 ps the data cells, from the launching register on, go
+   faster, by at least 0.1 ps a swap.
+3. Hold. On each path under 5 ps in either mode the data cells go slower, the buffer that clocks the
+   capturing register faster and the one that clocks the launching register slower.
+4. Clock slew. The driver of each clock net with a pin over 57 ps at SS (60 ps less 5%) goes faster,
+   worst net first, and where it is already SLVT the driver above it, up to three stages back, by at
+   least 0.5 ps a swap.
+
+Placement and routing are left alone because a detailed route after new cells were placed on the
+routed database reworked the whole die (route_5: 856 violations after the first pass for twelve new
+cells). So the ECO cannot size a cell, add a buffer or move one, and a leaf whose driver is already
+the fastest flavour keeps its slew (see *Clock tree*). Of the 64 pins over 320 ps at SS in route_4,
+all but one already read over 256 ps in the flow's estimate: timing repair had resized their drivers
 after slew repair, and no slew repair followed.
 
 

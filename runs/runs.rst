@@ -108,3 +108,13 @@ after the clock stage. Area is the standard-cell area without taps, fill or macr
      - 0, drc passed
      - 7,218
      - 49,637
+   * - `route_6 <route_6.rst>`_
+     - c5a5eaf (frozen), clean clone: flow beb7677, ECO 95e8708
+     - make signoff, FAIL (hold, routing)
+     - +22.2
+     - 0
+     - -3.1 (SS)
+     - 0
+     - 1 (end-of-line keep-out, M4), drc passed
+     - 7,214
+     - 49,606
