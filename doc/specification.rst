@@ -381,11 +381,12 @@ after the edge that samples the fetch, so a fill sampled at the same edge as the
 stray, and a fill sampled one edge later is the first that counts. The message model showed that one
 of the two must be chosen (see *Protocol models*). Any other fill reserves a slot as described under
 *L0 schedule*, and its data moves into a staging register in each pair channel on its way to the
-data macros. ``fill_ready`` is a register, gated by the synchronized core reset, and high in every cycle in
-which the east-edge register is empty. It follows the walk one cycle late, so one fill can be taken
-in the first cycle of a walk; such a fill is always stray and is counted as one. A fill sampled at edge *a* leaves the register at edge *a* + 1 at the earliest, so the next
-fill can be sampled at edge *a* + 2, and one fill waits in the register and one sits in the staging
-registers at most.
+data macros. ``fill_ready`` is a register, gated by the synchronized core reset, and high in every
+cycle in which the east-edge register is empty. It follows the walk one cycle late, so one fill can
+be taken in the first cycle of a walk; such a fill is always stray and is counted as one. A fill
+sampled at edge *a* leaves the register at edge *a* + 1 at the earliest, so the next fill can be
+sampled at edge *a* + 2, and one fill waits in the register and one sits in the staging registers at
+most.
 
 When the fill is given its slot, its entry's key, line and set are registered, and the pseudo-LRU
 bits of the set are read in the cycle before L0. In L0 the fill chooses the victim way from those

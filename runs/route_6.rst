@@ -99,13 +99,14 @@ passed, failed ``slack`` and ``routing``.
 
 Hold. The ECO said +5.4 ps where sign-off reads -3.1 ps. The port budgets count from the registers'
 mean clock arrival, by a reference register that the SDC picks when it is read. The ECO read the SDC
-once, before its swaps, and its hold and clock-slew steps then swapped 48 registers and clock drivers, so
-its input paths were still timed from the old reference. Reading the SDC again on the ECO's
-database in a session of its own (SS only, sign-off's parasitics) picks ``u_issue.l2_key[26]/CLK``
-at 349.9 ps as sign-off does, and reads the same -3.1 ps on this path. The scan inputs carry the
-hint port's budget in the functional mode, so ``scan_in[1]`` is held to its input buffer and a hold
-buffer, and the capturing register sits behind the prefetch clock gate at 424.4 ps. The ECO must
-read the SDC again after its clock steps and repair hold after them; that was not run.
+once, before its swaps, and its hold and clock-slew steps then swapped 48 registers and clock
+drivers, so its input paths were still timed from the old reference. Reading the SDC again on the
+ECO's database in a session of its own (SS only, sign-off's parasitics) picks
+``u_issue.l2_key[26]/CLK`` at 349.9 ps as sign-off does, and reads the same -3.1 ps on this path.
+The scan inputs carry the hint port's budget in the functional mode, so ``scan_in[1]`` is held to
+its input buffer and a hold buffer, and the capturing register sits behind the prefetch clock gate
+at 424.4 ps. The ECO must read the SDC again after its clock steps and repair hold after them; that
+was not run.
 
 Routing. The one violation is an end-of-line keep-out on M4 between two read-data pins of the
 waiter macro, left by the detailed router after its tenth iteration (route_5 converged in eight).
@@ -120,13 +121,16 @@ DRC and LVS passed, coverage 100% lines and branches, bench, mutants and gate-le
 Own checks
 ----------
 
-On the ECO round's database, from ``make signoff``: 0 instances off the approved list and SLVT
-0.4% of 49,606 standard cells; all 8 chains (8,256 flops) shift a 1,204-bit pattern back; no unknown
-control output in 867 ``clk`` cycles after both resets; utilization 52.2% starting and 52.7%
-placed; idle standard-cell power 0.642 mW, 13.9% of the workload's 4.632 mW (typical corner); the
-clock report passes, with the worst clock pin at SS 54.3 ps on registers and 56.5 ps on macros, and
-inner tree pins up to 121.6 ps at SS (61 of 2,872 over 60 ps), which it reports without judging.
-«VIEWS»
+On the ECO round's database, from ``make signoff``: 0 instances off the approved list and SLVT 0.4%
+of 49,606 standard cells; all 8 chains (8,256 flops) shift a 1,204-bit pattern back; no unknown
+control output in 867 ``clk`` cycles after both resets; utilization 52.2% starting and 52.7% placed;
+idle standard-cell power 0.642 mW, 13.9% of the workload's 4.632 mW (typical corner); the clock
+report passes, with the worst clock pin at SS 54.3 ps on registers and 56.5 ps on macros, and inner
+tree pins up to 121.6 ps at SS (61 of 2,872 over 60 ps), which it reports without judging. ``make
+views`` built every view from this database, with the cell-list report, and ``make own-views``
+passed: the Liberty models within 0.8 ps of flat timing at SS, TT and FF, and 43.4, 31.1 and 24.3 ps
+worse than flat timing with the 5% derates. ``make signoff`` ended with an error because the
+sign-off run failed; every own check passed.
 
 What failed or went unchecked
 -----------------------------
