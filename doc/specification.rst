@@ -1007,17 +1007,36 @@ before detailed routing with sign-off's extraction of the routed layout, endpoin
 Hold at SS has the widest tail because its near-critical endpoints are few and most are scan hops
 between units over long wires. The tail beyond each margin is left to the ECO stage. It reads the
 final stage's extraction, which is sign-off's, and swaps threshold flavours only (L, R and SL share
-one layout), so every wire stays. It works in four steps, each swap kept only if the figure that it
-is made for gains and the worst setup and hold in both modes get no worse:
+one layout), so every wire stays. It runs in passes, each an OpenROAD session of its own.
+
+The main pass reads the flow's constraints, which leave the test inputs free, and times both modes
+by case analysis. It works in four steps, each swap kept only if the figure that it is made for
+gains and the worst setup and hold in both modes get no worse:
 
 1. Slew. The driver of a pin over 304 ps (320 ps less 5%) goes faster.
 2. Setup. On each functional path under 5 ps the data cells, from the launching register on, go
-   faster, by at least 0.1 ps a swap.
-3. Hold. On each path under 5 ps in either mode the data cells go slower, the buffer that clocks the
-   capturing register faster and the one that clocks the launching register slower.
-4. Clock slew. The driver of each clock net with a pin over 57 ps at SS (60 ps less 5%) goes faster,
+   faster, by at least 0.1 ps a swap, until the endpoint meets 5 ps.
+3. Clock slew. The driver of each clock net with a pin over 57 ps at SS (60 ps less 5%) goes faster,
    worst net first, and where it is already SLVT the driver above it, up to three stages back, by at
    least 0.5 ps a swap.
+4. Hold. On each path under 5 ps in either mode the data cells go slower, the buffer that clocks the
+   capturing register faster and the one that clocks the launching register slower. A clock swap is
+   kept only if the clock pins of its net stay within 57 ps at SS, or no worse where they were over.
+
+The port budgets count from the register nearest the mean clock arrival, which the constraints pick
+when they are read, from the clock arrivals known at that time. So the ECO reads the extraction
+before the constraints, as sign-off does: read the other way round, on route_6 the ECO took a
+register whose arrival at SS was 8.5 ps later than sign-off's (``u_issue.l1_key[2]`` at 358.4 ps
+against ``u_issue.l2_key[26]`` at 349.9 ps), read +5.4 ps of worst hold and handed over a layout on
+which sign-off read -3.1 ps at a scan input. With the three corners loaded at once the register is
+the one nearest the mean at all of them together, which on route_6 sat 1.8 ps from sign-off's at SS
+(-4.9 ps on the same path). So six passes follow, each reading the database afresh with one mode's
+constraints at one corner, as sign-off times it: ``scan_shift`` and ``func`` at FF and TT, then
+``scan_shift`` and ``func`` at SS. Each repairs hold on paths under 5 ps by taking the combinational
+cells of the data path to a slower flavour, and leaves registers and the clock tree alone, so that no
+clock arrival moves. A slower cell only gains hold at the other corners, but what it costs setup at
+SS is not guarded in the FF and TT passes, which see only their own corner; the functional mode at SS
+comes last and its log gives the worst setup that is left.
 
 Placement and routing are left alone because a detailed route after new cells were placed on the
 routed database reworked the whole die (route_5: 856 violations after the first pass for twelve new

@@ -27,7 +27,8 @@ INPUTS_grt := $(OPENROAD_INPUTS) $(BUILD)/cts.odb flow/stages/grt.tcl
 INPUTS_route := $(OPENROAD_INPUTS) $(BUILD)/grt.odb flow/stages/route.tcl
 INPUTS_final := $(OPENROAD_INPUTS) $(BUILD)/route.odb flow/stages/final.tcl
 INPUTS_gds := $(BUILD)/final/$(DESIGN).def flow/stages/gds.py
-INPUTS_eco := $(OPENROAD_INPUTS) $(BUILD)/final/$(DESIGN).def flow/stages/eco.tcl flow/lowland_tpf/eco.tcl
+INPUTS_eco := $(OPENROAD_INPUTS) $(BUILD)/final/$(DESIGN).def flow/stages/eco.tcl flow/lowland_tpf/eco.tcl \
+  flow/sdc/func.sdc flow/sdc/scan_shift.sdc
 
 .PHONY: cells synth floorplan place cts grt route final gds eco ci-flow check-floorplan FORCE
 
@@ -106,10 +107,17 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/gds.hash
 	@mv $(BUILD)/final/$(DESIGN).new.gds $@
 	@tail -1 $(BUILD)/gds.log
 
-# ECO on the routed database, against its extracted parasitics
+# ECO on the routed database, against its extracted parasitics: the main pass, then hold in each mode
+# at each corner, timed as sign-off times it, the functional mode at the slow corner last
+ECO_PASSES := scan_shift/fast scan_shift/typical func/fast func/typical scan_shift/slow func/slow
 $(BUILD)/eco/$(DESIGN).def: $(BUILD)/eco.hash
 	$(OPENROAD) flow/stages/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -30 $(BUILD)/eco.log; exit 1)
 	@grep -E "^eco:" $(BUILD)/eco.log
+	@for pass in $(ECO_PASSES); do \
+	  log=$(BUILD)/eco_$${pass/\//_}.log; \
+	  ECO_PASS=$$pass $(OPENROAD) flow/stages/eco.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	  grep -E "^eco:" $$log; \
+	done
 	$(PYTHON_EXE) flow/stages/layout_image.py $@ $(BUILD)/eco/$(DESIGN).lefs $(BUILD)/eco.png
 
 $(BUILD)/eco/$(DESIGN).gds: $(BUILD)/eco/$(DESIGN).def

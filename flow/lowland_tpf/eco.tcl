@@ -5,6 +5,10 @@
 # violations after its first pass for twelve new cells), so the last misses are mended by swaps alone.
 # Each swap is kept only if the endpoint it is made for improves and the worst setup and hold in both
 # modes get no worse.
+#
+# The main pass (flow constraints, both modes by case analysis, three corners) runs the slew, setup,
+# clock-slew and hold steps in that order. Each later pass reads one mode's constraints at one corner,
+# as sign-off does, and runs only a hold step on data-path cells, which moves no clock arrival.
 
 set eco_flavours {SL L R}
 set eco_slew_limit [expr {320.0 * (1 - $eco_slew_margin / 100.0)}]
@@ -31,6 +35,10 @@ proc eco_master_flavour {inst step} {
 }
 
 proc eco_mode_slacks {} {
+  if {$::eco_pass ne "main"} {
+    # The mode's constraints hold the test inputs by case analysis already
+    return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  }
   set test_ports [get_ports {scan_en test_mode}]
   set_case_analysis 0 $test_ports
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -42,8 +50,9 @@ proc eco_mode_slacks {} {
   return [list $setup $hold]
 }
 
-# Try a swap and keep it if the measure improves and the worst slacks in both modes hold up
-proc eco_try {inst step measure {floor ""} {gain 0.0}} {
+# Try a swap and keep it if the measure improves by more than the gain, the worst slacks in both modes
+# hold up and the guard, a script like the measure, is true after it
+proc eco_try {inst step measure {floor ""} {gain 0.0} {guard ""}} {
   set master [eco_master_flavour $inst $step]
   if {$master eq ""} {
     return 0
@@ -57,7 +66,8 @@ proc eco_try {inst step measure {floor ""} {gain 0.0}} {
   if {$floor eq ""} {
     set floor [expr {min($hold, $after)}]
   }
-  if {$after > $before + $gain && $new_setup >= min($setup, $::eco_setup_margin) && $new_hold >= min($hold, $floor)} {
+  if {$after > $before + $gain && $new_setup >= min($setup, $::eco_setup_margin) && $new_hold >= min($hold, $floor)
+      && ($guard eq "" || [uplevel 1 $guard])} {
     puts "eco: [$inst getName] [$old getName] to [$master getName], [format %.1f $before] to [format %.1f $after]"
     incr ::eco_swaps
     return 1
@@ -67,132 +77,51 @@ proc eco_try {inst step measure {floor ""} {gain 0.0}} {
 }
 set eco_swaps 0
 
-# Slew
-# The driver of a pin over the limit less the margin goes to a faster flavour.
-foreach pin [get_pins -of_objects [get_cells *]] {
-  if {[get_property $pin direction] ne "input"} {
-    continue
-  }
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= $eco_slew_limit} {
-    continue
-  }
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set name [get_full_name $pin]
-      while {[get_property [sta::find_pin $name] slew_max] > $eco_slew_limit
-             && [eco_try [$iterm getInst] -1 {expr {-[get_property [sta::find_pin $name] slew_max]}} 1e9]} {}
+# Cells of a timing path, from its start on, without the capturing register
+proc eco_path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    if {[catch {sta::sta_to_db_inst [[get_property $point pin] instance]} inst]} {
+      continue
+    }
+    if {$inst ne "NULL" && $inst ne "" && [lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
     }
   }
+  return [lrange $cells 0 end-1]
 }
 
-# Setup, in the functional mode
-# On each path under the margin, the cells of the data path from the launching register on go to a
-# faster flavour, each swap kept only if its endpoint gains and worst setup and hold get no worse.
-for {set round 0} {$round < 3} {incr round} {
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  set paths [find_timing_paths -path_delay max -group_path_count 20 -slack_max $eco_setup_margin -sort_by_slack]
+# The slack of one endpoint, as a measure for eco_try; in the main pass with the test inputs at case
+proc eco_endpoint_measure {endpoint side case} {
+  if {$::eco_pass ne "main"} {
+    return "get_property \[sta::find_pin {$endpoint}\] slack_$side"
+  }
+  return "set_case_analysis $case \[get_ports {scan_en test_mode}\];\
+    set slack \[get_property \[sta::find_pin {$endpoint}\] slack_$side\];\
+    unset_case_analysis \[get_ports {scan_en test_mode}\]; set slack"
+}
+
+# Paths under a margin, each as {endpoint cells}
+proc eco_paths {side margin case} {
+  if {$::eco_pass eq "main"} {
+    set_case_analysis $case [get_ports {scan_en test_mode}]
+  }
+  set paths [find_timing_paths -path_delay $side -group_path_count 20 -slack_max $margin -sort_by_slack]
   set work {}
   foreach path $paths {
     set endpoint [get_full_name [get_property $path endpoint]]
     if {[sta::find_pin $endpoint] eq "NULL" || [sta::find_pin $endpoint] eq ""} {
       continue
     }
-    set cells {}
-    foreach point [get_property $path points] {
-      if {[catch {sta::sta_to_db_inst [[get_property $point pin] instance]} inst]} {
-        continue
-      }
-      if {$inst ne "NULL" && $inst ne "" && [lsearch -exact $cells $inst] < 0} {
-        lappend cells $inst
-      }
-    }
-    lappend work [list $endpoint [lrange $cells 0 end-1]]
+    lappend work [list $endpoint [eco_path_cells $path] [[sta::sta_to_db_pin [get_property $path endpoint]] getInst]]
   }
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  puts "eco: setup, round $round, [llength $work] paths under [format %.1f $eco_setup_margin] ps"
-  if {![llength $work]} {
-    break
+  if {$::eco_pass eq "main"} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
   }
-  foreach item $work {
-    lassign $item endpoint cells
-    set measure "set_case_analysis 0 \[get_ports {scan_en test_mode}\];\
-      set slack \[get_property \[sta::find_pin {$endpoint}\] slack_max\];\
-      unset_case_analysis \[get_ports {scan_en test_mode}\]; set slack"
-    foreach inst $cells {
-      while {[eco_try $inst -1 $measure 1e9 0.1]} {}
-    }
-  }
+  return $work
 }
 
-# Hold, in both modes
-# On each path under the margin, the cells of the data path from the launching register on go to a
-# slower flavour, the buffer that clocks the capturing register to a faster one, and the buffer that
-# clocks the launching register to a slower one.
-proc eco_clock_driver {inst} {
-  if {$inst eq "" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
-    return ""
-  }
-  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-foreach {mode case} {func 0 scan_shift 1} {
-  for {set round 0} {$round < 3} {incr round} {
-    set_case_analysis $case [get_ports {scan_en test_mode}]
-    set paths [find_timing_paths -path_delay min -group_path_count 20 -slack_max $eco_hold_margin -sort_by_slack]
-    set work {}
-    foreach path $paths {
-      set endpoint [get_full_name [get_property $path endpoint]]
-      if {[sta::find_pin $endpoint] eq "NULL" || [sta::find_pin $endpoint] eq ""} {
-        continue
-      }
-      set cells {}
-      foreach point [get_property $path points] {
-        if {[catch {sta::sta_to_db_inst [[get_property $point pin] instance]} inst]} {
-          continue
-        }
-        if {$inst ne "NULL" && $inst ne "" && [lsearch -exact $cells $inst] < 0} {
-          lappend cells $inst
-        }
-      }
-      set capture [[sta::sta_to_db_pin [get_property $path endpoint]] getInst]
-      set launch [lindex $cells 0]
-      lappend work [list $endpoint [lrange $cells 0 end-1] [eco_clock_driver $capture] [eco_clock_driver $launch]]
-    }
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    puts "eco: hold in $mode, round $round, [llength $work] paths under [format %.1f $eco_hold_margin] ps"
-    if {![llength $work]} {
-      break
-    }
-    foreach item $work {
-      lassign $item endpoint cells capture_driver launch_driver
-      set measure "set_case_analysis $case \[get_ports {scan_en test_mode}\];\
-        set slack \[get_property \[sta::find_pin {$endpoint}\] slack_min\];\
-        unset_case_analysis \[get_ports {scan_en test_mode}\]; set slack"
-      foreach inst $cells {
-        while {[eco_try $inst 1 $measure]} {}
-      }
-      if {$capture_driver ne ""} {
-        eco_try $capture_driver -1 $measure
-      }
-      if {$launch_driver ne ""} {
-        eco_try $launch_driver 1 $measure
-      }
-    }
-  }
-}
-# Clock slew at the slow corner
-# Sign-off judges the slew at register clock pins at TT; the tree is to meet the same 60 ps at SS, at
-# every pin of the tree: buffer and gate inputs, register and macro clock pins. The driver of a clock
-# net with a pin over the target goes to a faster flavour, worst net first, while the worst setup and
-# hold in both modes hold up. A faster driver also sharpens the input of the stage after it.
-# A swap must gain at least half a picosecond, since every SLVT clock buffer adds leakage and moves
-# its registers' arrival.
+# Clock nets: the input pins of a net, their worst slew, and a net's driver
 proc eco_clock_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -229,10 +158,6 @@ proc eco_clock_slews {} {
   }
   return [lsort -real -decreasing -index 1 $nets]
 }
-set eco_clock_slew_target [expr {60.0 * (1 - $eco_slew_margin / 100.0)}]
-set clock_nets [eco_clock_slews]
-puts "eco: clock slew, [llength $clock_nets] clock nets with a pin over\
-  [format %.1f $eco_clock_slew_target] ps, worst [format %.1f [lindex $clock_nets 0 1]] ps"
 proc eco_net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -241,6 +166,72 @@ proc eco_net_driver {net} {
   }
   return ""
 }
+set eco_clock_slew_target [expr {60.0 * (1 - $eco_slew_margin / 100.0)}]
+
+proc eco_summary {} {
+  if {$::eco_pass eq "main"} {
+    return [flow_slack_summary]
+  }
+  lassign [eco_mode_slacks] setup hold
+  return [format "$::eco_pass setup %.1f ps, $::eco_pass hold %.1f ps" $setup $hold]
+}
+puts "eco: $eco_pass pass, start, [eco_summary]"
+
+if {$eco_pass eq "main"} {
+
+# Slew
+# The driver of a pin over the limit less the margin goes to a faster flavour.
+foreach pin [get_pins -of_objects [get_cells *]] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $eco_slew_limit} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set name [get_full_name $pin]
+      while {[get_property [sta::find_pin $name] slew_max] > $eco_slew_limit
+             && [eco_try [$iterm getInst] -1 {expr {-[get_property [sta::find_pin $name] slew_max]}} 1e9]} {}
+    }
+  }
+}
+
+# Setup, in the functional mode
+# On each path under the margin, the cells of the data path from the launching register on go to a
+# faster flavour, each swap kept only if its endpoint gains and worst setup and hold get no worse. The
+# swaps on a path stop once its endpoint meets the margin.
+for {set round 0} {$round < 3} {incr round} {
+  set work [eco_paths max $eco_setup_margin 0]
+  puts "eco: setup, round $round, [llength $work] paths under [format %.1f $eco_setup_margin] ps"
+  if {![llength $work]} {
+    break
+  }
+  foreach item $work {
+    lassign $item endpoint cells
+    set measure [eco_endpoint_measure $endpoint max 0]
+    foreach inst $cells {
+      while {[eval $measure] < $eco_setup_margin && [eco_try $inst -1 $measure 1e9 0.1]} {}
+      if {[eval $measure] >= $eco_setup_margin} {
+        break
+      }
+    }
+  }
+}
+
+# Clock slew at the slow corner
+# Sign-off judges the slew at register clock pins at TT; the tree is to meet the same 60 ps at SS, at
+# every pin of the tree: buffer and gate inputs, register and macro clock pins. The driver of a clock
+# net with a pin over the target goes to a faster flavour, worst net first, while the worst setup and
+# hold in both modes hold up. A faster driver also sharpens the input of the stage after it.
+# A swap must gain at least half a picosecond, since every SLVT clock buffer adds leakage and moves
+# its registers' arrival. This step comes ahead of hold, which then repairs what the moved arrivals
+# cost.
+set clock_nets [eco_clock_slews]
+puts "eco: clock slew, [llength $clock_nets] clock nets with a pin over\
+  [format %.1f $eco_clock_slew_target] ps, worst [format %.1f [lindex $clock_nets 0 1]] ps"
 
 # Where the driver is already the fastest flavour, its own driver goes faster, for a sharper input edge,
 # up to three stages back
@@ -276,4 +267,80 @@ foreach item [lrange $clock_nets 0 19] {
   puts "eco: clock slew left [format %.1f [lindex $item 1]] ps on [[lindex $item 0] getName]"
 }
 
-puts "eco: $eco_swaps flavour swaps"
+# Hold, in both modes
+# On each path under the margin, the cells of the data path from the launching register on go to a
+# slower flavour, the buffer that clocks the capturing register to a faster one, and the buffer that
+# clocks the launching register to a slower one. A clock swap is kept only if its net's clock pins stay
+# within the clock-slew target, or no worse than before where they were over it.
+proc eco_clock_driver {inst} {
+  if {$inst eq "" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    return ""
+  }
+  return [eco_net_driver [[$inst findITerm CLK] getNet]]
+}
+proc eco_clock_guard {driver} {
+  set pins {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set pins [concat $pins [eco_clock_pins [$iterm getNet]]]
+    }
+  }
+  set limit [expr {max($::eco_clock_slew_target, [eco_net_slew $pins])}]
+  return [list expr "\[eco_net_slew {$pins}\] <= $limit"]
+}
+foreach {mode case} {func 0 scan_shift 1} {
+  for {set round 0} {$round < 3} {incr round} {
+    set work [eco_paths min $eco_hold_margin $case]
+    puts "eco: hold in $mode, round $round, [llength $work] paths under [format %.1f $eco_hold_margin] ps"
+    if {![llength $work]} {
+      break
+    }
+    foreach item $work {
+      lassign $item endpoint cells capture
+      set measure [eco_endpoint_measure $endpoint min $case]
+      foreach inst $cells {
+        while {[eco_try $inst 1 $measure]} {}
+      }
+      set capture_driver [eco_clock_driver $capture]
+      if {$capture_driver ne ""} {
+        eco_try $capture_driver -1 $measure "" 0.0 [eco_clock_guard $capture_driver]
+      }
+      set launch_driver [eco_clock_driver [lindex $cells 0]]
+      if {$launch_driver ne ""} {
+        eco_try $launch_driver 1 $measure "" 0.0 [eco_clock_guard $launch_driver]
+      }
+    }
+  }
+}
+
+} else {
+
+# Hold in one mode at one corner, timed as sign-off times it
+# On each path under the margin, the combinational cells of the data path go to a slower flavour. The
+# registers and the clock tree are left alone: a register's clock-to-output serves every path it starts,
+# and a clock swap would move the arrivals that the port budgets count from. A slower cell only gains
+# hold at the other corners, but what it costs setup at SS is not guarded in the fast and typical
+# passes, which see only their own corner; the functional mode's slow pass comes last and reports the
+# worst setup that is left.
+for {set round 0} {$round < 3} {incr round} {
+  set work [eco_paths min $eco_hold_margin 0]
+  puts "eco: hold in $eco_pass, round $round, [llength $work] paths under [format %.1f $eco_hold_margin] ps"
+  if {![llength $work]} {
+    break
+  }
+  foreach item $work {
+    lassign $item endpoint cells
+    set measure [eco_endpoint_measure $endpoint min 0]
+    foreach inst $cells {
+      if {[[$inst getMaster] isSequential]} {
+        continue
+      }
+      while {[eco_try $inst 1 $measure]} {}
+    }
+  }
+}
+
+}
+
+puts "eco: $eco_pass pass, end, [eco_summary]"
+puts "eco: $eco_pass pass, $eco_swaps flavour swaps"

@@ -1,34 +1,67 @@
 # ECO on the routed database: threshold-flavour swaps against its extracted parasitics, every wire kept
+#
+# The stage runs in passes, each an OpenROAD session of its own, named by ECO_PASS:
+#   main           reads the final database with the flow's constraints (test inputs free, both
+#                  modes timed by case analysis) at the three corners: slew, setup, clock slew and
+#                  hold steps
+#   MODE/CORNER    reads the database of the passes before it as sign-off reads a layout, one mode's
+#                  constraints at one corner, and repairs hold there on data-path cells only
+# The port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read, so the SPEF is read first: read the other way round, route_6's ECO took a
+# register 8.5 ps later than sign-off's at SS and read +5.4 ps of hold where sign-off read -3.1 ps.
+# With three corners loaded the register is nearest the mean at all of them together (route_6: 1.8 ps
+# from sign-off's at SS), so each corner is timed once more on its own, as sign-off times it.
 source flow/lowland_tpf/setup.tcl
 source $cells_dir/cells.tcl
 source flow/lib/common.tcl
 source flow/lib/openroad.tcl
 set_thread_count $thread_count
 
+set eco_pass main
+if {[info exists ::env(ECO_PASS)]} {
+  set eco_pass $::env(ECO_PASS)
+}
+set eco_dir $build_dir/eco
+file mkdir $eco_dir
+
 set ::clock_tree_built 1
-flow_read_liberty $clock_corners $clock_flavours
-read_db $build_dir/final/$design.odb
+if {$eco_pass eq "main"} {
+  set eco_corners $clock_corners
+  set eco_database $build_dir/final/$design.odb
+  set eco_spef $build_dir/final/$design.spef
+  set eco_sdc {flow/sdc/lowland_tpf.sdc}
+} else {
+  if {![regexp {^(func|scan_shift)/(slow|typical|fast)$} $eco_pass -> eco_mode eco_corner]} {
+    error "eco: ECO_PASS is $eco_pass, not main or MODE/CORNER (func or scan_shift, slow, typical or fast)"
+  }
+  set eco_corners [list $eco_corner]
+  set eco_database $eco_dir/$design.odb
+  set eco_spef $eco_dir/$design.spef
+  set eco_sdc [list flow/sdc/$eco_mode.sdc flow/sdc/lowland_tpf.sdc]
+}
+flow_read_liberty $eco_corners $clock_flavours
+read_db $eco_database
 flow_set_dont_use
-read_sdc flow/sdc/lowland_tpf.sdc
-flow_set_rc
 
 # The final stage extracts with sign-off's rules and via resistances, so its SPEF is sign-off's own
 # (on route_4 the two files differed only in their date line). A flavour swap keeps every pin shape,
 # so the SPEF stays exact after it.
-foreach corner $clock_corners {
-  read_spef -corner $corner $build_dir/final/$design.spef
+foreach corner $eco_corners {
+  read_spef -corner $corner $eco_spef
 }
-puts "eco: start, [flow_slack_summary]"
+foreach file $eco_sdc {
+  read_sdc $file
+}
+flow_set_rc
 
 source flow/lowland_tpf/eco.tcl
 
-puts "eco: end, [flow_slack_summary]"
 check_placement -verbose
-
-set eco_dir $build_dir/eco
-file mkdir $eco_dir
-write_db $eco_dir/$design.odb
+write_db $eco_dir/$design.odb.tmp
+file rename -force $eco_dir/$design.odb.tmp $eco_dir/$design.odb
 write_def $eco_dir/$design.def
 write_verilog $eco_dir/$design.v
-file copy -force $build_dir/final/$design.lefs $eco_dir/$design.lefs
-file copy -force $build_dir/final/$design.spef $eco_dir/$design.spef
+if {$eco_pass eq "main"} {
+  file copy -force $build_dir/final/$design.lefs $eco_dir/$design.lefs
+  file copy -force $build_dir/final/$design.spef $eco_dir/$design.spef
+}
