@@ -142,3 +142,30 @@ scripted repair of the two nets, and neither was run. Hold at TT and FF keeps un
 scan input, which leaves nothing for the top. The setup step spends more SLVT swaps than the margin
 needs. ``signoff run --record`` on this layout was run in a folder of its own and its record was not
 taken into ``runs/signoff.csv``, which stays route_5's.
+
+Correction
+----------
+
+The cause given above for the hold miss was wrong. The ECO did not time its port paths from a
+reference that its clock swaps had moved: it read the SDC before the SPEF, so the SDC picked its
+reference register from clock arrivals without the extracted wires. Sessions on this run's ECO
+database, each reading its files afresh in the functional mode, read at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order and corners
+     - Reference register at SS
+     - Hold on ``scan_in[1]``
+   * - SDC, then SPEF, three corners (the ECO)
+     - ``u_issue.l1_key[2]``, 358.4 ps
+     - +5.4 ps
+   * - SPEF, then SDC, three corners
+     - ``u_miss_table.entry_line[549]``, 348.1 ps
+     - -4.9 ps
+   * - SPEF, then SDC, SS alone (sign-off)
+     - ``u_issue.l2_key[26]``, 349.9 ps
+     - -3.1 ps
+
+The session that reproduced sign-off's figure had read the SPEF first, which is what mattered. The
+ECO stage now reads the SPEF first and times each mode at each corner on its own (commit c1ad9d9).
