@@ -25,7 +25,7 @@ INPUTS_place := $(OPENROAD_INPUTS) $(BUILD)/floorplan.odb flow/stages/place.tcl 
 INPUTS_cts := $(OPENROAD_INPUTS) $(BUILD)/place.odb flow/stages/cts.tcl flow/lowland_tpf/clock.tcl
 INPUTS_grt := $(OPENROAD_INPUTS) $(BUILD)/cts.odb flow/stages/grt.tcl
 INPUTS_route := $(OPENROAD_INPUTS) $(BUILD)/grt.odb flow/stages/route.tcl
-INPUTS_final := $(OPENROAD_INPUTS) $(BUILD)/route.odb flow/stages/final.tcl
+INPUTS_final := $(OPENROAD_INPUTS) $(BUILD)/route.odb flow/stages/final.tcl flow/lowland_tpf/route_repair.tcl
 INPUTS_gds := $(BUILD)/final/$(DESIGN).def flow/stages/gds.py
 INPUTS_eco := $(OPENROAD_INPUTS) $(BUILD)/final/$(DESIGN).def flow/stages/eco.tcl flow/lowland_tpf/eco.tcl \
   flow/sdc/func.sdc flow/sdc/scan_shift.sdc

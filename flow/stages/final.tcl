@@ -8,6 +8,11 @@ set_thread_count $thread_count
 set ::clock_tree_built 1
 flow_open route $clock_corners $clock_flavours
 
+# Routing repair of what the router left
+source flow/lowland_tpf/route_repair.tcl
+file mkdir $build_dir/reports
+route_repair $build_dir/reports/route_drc.rpt $build_dir/reports
+
 # Fill
 filler_placement $fill_cells
 check_placement -verbose
