@@ -1040,10 +1040,24 @@ comes last and its log gives the worst setup that is left.
 
 Placement and routing are left alone because a detailed route after new cells were placed on the
 routed database reworked the whole die (route_5: 856 violations after the first pass for twelve new
-cells). So the ECO cannot size a cell, add a buffer or move one, and a leaf whose driver is already
+cells). OpenROAD's detailed router, by its source, runs its first three iterations over every routing
+window of the die once any net is routed, leaving routed nets in place but visiting every window; a
+probe on route_6's final database, with one net's wire removed, had not finished a tenth of the first
+iteration after 25 minutes on four threads. So the ECO cannot size a cell, add a buffer or move one, and a leaf whose driver is already
 the fastest flavour keeps its slew (see *Clock tree*). Of the 64 pins over 320 ps at SS in route_4,
 all but one already read over 256 ps in the flow's estimate: timing repair had resized their drivers
 after slew repair, and no slew repair followed.
+
+The detailed router stops once it is clean, at the end of its own schedule or after 20 iterations
+(route_7 ran 18). Where it leaves a violation, the
+final stage mends it with a recorded route of the one net, applied only when the route stage's report
+names that violation, and then checks the repair's box with the router's own rule check, stopping if
+anything is left there. On route_6 and route_7 the router kept one end-of-line keep-out on M4 from
+its eighth iteration to its last: ``u_miss_table.u_waiter.read_data[37]`` left its pin on M4, dropped
+to M3, climbed again on M4 beside the unused pin ``read_data[40]`` and went up to M6, and that short
+M4 piece needed a patch for the minimum area whose end came 0.024 um beside the pin. The recorded
+route goes up from the pin's own M4 on M5 to the same M6 wire, and the M5 wire runs on below the
+via so that it lies beside ``read_data[36]``'s M5 rather than corner to corner with it.
 
 
 Protocol models
