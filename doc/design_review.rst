@@ -211,7 +211,8 @@ runs are named by their ``+test`` argument, and protocol model runs by their ``m
        long wires) and 124.3 ps at the macro clock buffers of the issue tree, 47 pins over 60 ps at
        TT. Slow edges there widen the tree's on-chip variation, which the 5% derate covers only on
        average.
-     - Open. The ECO's flavour swaps bring the worst down by about a quarter but cannot reach 60 ps;
-       a larger root gate and a limit on the upper-level wire length in the tree builder are needed
-       and were not run.
+     - Open. The ECO's flavour swaps take some nets under 57 ps but not these: on the released
+       route_7 the net below the group gate still reads 144.0 ps at SS (61 pins over 60 ps at SS,
+       47 at TT). A larger root gate and a limit on the upper-level wire length in the tree builder
+       are needed and were not run.
      - Clock report (tree pins, reported but not judged)

@@ -92,17 +92,15 @@ with the rising edges of ``axi_clk`` on every other rising edge of ``clk``. Path
 clocks are timed inside the block as one ``clk`` period, with no synchronizer, so the skew between
 the two clocks at the block pins must stay within 20 ps. The block's constraints add those 20 ps to
 the uncertainty of every path between the clocks in both directions. Both trees inside the block
-are built to the same insertion delay. On the signed-off layout (run route_5) the mean arrival at
-the registers is 392.5 ps on ``clk`` and 384.7 ps on ``axi_clk`` at SS, 287.5 and 284.6 ps at TT,
-and 229.3 and 225.5 ps at FF; the top balances its clock pins to these insertion delays.
+are built to the same insertion delay. On the signed-off layout (run route_7, release 1.0) the mean
+arrival at the registers is 390.5 ps on ``clk`` and 384.0 ps on ``axi_clk`` at SS, 286.3 and
+283.9 ps at TT, and 228.5 and 224.9 ps at FF; the top balances its clock pins to these insertion
+delays.
 
-Hold inside the block keeps +10.0 ps at SS, +6.2 ps at TT and +4.4 ps at FF in both modes (route_5,
-worst at ``scan_in[1]`` into a scan input). The layout that ``make signoff`` rebuilds from a clean
-checkout (route_6) keeps only +0.2 ps at TT and +0.9 ps at FF on the same input and misses by 3.1 ps
-at SS, so it is not signed off, and a top must not take its views until that is mended. Flat timing at the top usually reads a few picoseconds
-worse than the block alone, so the top must recheck hold across the block's pins flat at FF.
-In ``scan_shift`` both clocks run at
-100 MHz.
+Hold inside the block keeps +14.9 ps at SS, +13.7 ps at TT and +5.4 ps at FF in both modes (route_7).
+This is the margin that the top has for the block's own paths. Flat timing at the top usually reads
+a few picoseconds worse than the block alone, so the top must recheck hold across the block's pins
+flat at FF. In ``scan_shift`` both clocks run at 100 MHz.
 
 
 Resets
@@ -139,10 +137,10 @@ and the drop in the top's own grid and bumps adds to it, so the top's budget mus
 the block.
 
 At full load we estimate about 21 mW in the macros and 30 mW in standard cells, 1.24 W/mm2. On
-run route_5 sign-off measured 50.11 mW on the workload, of which 44.68 mW are macros by their
+run route_7 sign-off measured 50.12 mW on the workload, of which 44.68 mW are macros by their
 stated loads and Liberty, and a static drop of 1.12% on VDD and 0.91% on VSS with the bumps as the
-only sources. The idle standard-cell power was 13.9% of the workload's (the project's own check,
-typical corner).
+only sources. The idle standard-cell power was 13.9% of the workload's (0.642 of 4.633 mW, the
+project's own check, typical corner).
 
 
 Hand-off
@@ -179,7 +177,7 @@ and ``make own-views`` checks them against each other, against the layout and ag
        the clock pin of a register near the mean arrival, so they time the block's own netlist.
 
 The timing models carry no on-chip variation. The block's flat timing with its 5% derates reads up
-to 43.8 ps worse than the SS model (31.3 ps at TT, 24.3 ps at FF) on route_5, against 0.8 ps without
+to 43.4 ps worse than the SS model (31.1 ps at TT, 24.3 ps at FF) on route_7, against 0.8 ps without
 them, so the top applies its own derates to the model. Each
 output has one clock-to-output figure, the latest, and some outputs change earlier (up to 249 ps at
 SS on ``lookup_req_ready``, whose late path starts at the reset synchronizer), so hold at the top

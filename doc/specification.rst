@@ -929,11 +929,12 @@ Three steps of our own follow the build.
   slew step runs again on them.
 
 On the routed layout the ECO stage swaps the drivers of clock nets with a pin over 57 ps at SS to a
-faster flavour (see *Timing closure*). On route_6 it took the worst clock pin at SS to 54.3 ps on
-registers and 56.5 ps on macros. It cannot mend a leaf whose driver is far from its registers and
-already SLVT: on route_5 the ``port_line`` leaf, driven from 55 um away, stayed at 61.0 ps at SS. The
-inner pins of the tree (buffer and gate inputs) are not held to 60 ps, and read up to 121.6 ps at SS
-on route_6.
+faster flavour (see *Timing closure*). On route_6 and on the released route_7 it took the worst
+clock pin at SS to 54.3 ps on registers and 56.5 ps on macros. It cannot mend a leaf whose driver is
+far from its registers and already SLVT: on route_5 the ``port_line`` leaf, driven from 55 um away,
+stayed at 61.0 ps at SS. The inner pins of the tree (buffer and gate inputs) are not held to 60 ps,
+and read up to 144.0 ps at SS on route_7 (121.6 ps on route_6), worst at the buffer below the
+miss-table group gate.
 
 Last, the two trees are brought to the same mean register arrival at the slow corner, since every
 path between ``clk`` and ``axi_clk`` is timed in one ``clk`` period. ``clk`` reaches about 8,000

@@ -118,3 +118,13 @@ after the clock stage. Area is the standard-cell area without taps, fill or macr
      - 1 (end-of-line keep-out, M4), drc passed
      - 7,214
      - 49,606
+   * - `route_7 <route_7.rst>`_
+     - c5a5eaf (frozen), clean clone of route_6: route f17c0fe, final 118b190, ECO c1ad9d9
+     - make signoff and --record, PASS; release 1.0
+     - +22.5
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 (1 mended by a recorded route), drc passed
+     - 7,214
+     - 49,606

@@ -7,25 +7,30 @@ per-queue sequential and stride detectors, and merges demand misses into fetches
 block is one flat level, `lowland_tpf`, on ASAP7 with the approved cell list at 850 MHz, with 11
 SRAM macros.
 
-<img src="runs/route_6.png" alt="Routed layout, run route_6" width="480">
+<img src="runs/route_7.png" alt="Routed layout, run route_7" width="480">
 
 ## Status
 
-The block is **not signed off from a clean checkout**. `make signoff` in a clean clone of main (run
-route_6: the frozen RTL through every stage and the ECO round, flow stages of commit beb7677 and ECO
-stage of commit 95e8708) reads SIGNOFF FAIL on two items, which `signoff/pending` lists: hold at SS
-is -3.1 ps on one scan input (`scan_in[1]` into `u_prefetch.sequential_written[47]/SI`, both modes),
-and the detailed router left one end-of-line keep-out on M4 at the waiter macro's read-data pins.
-The hold miss comes from the ECO round, which timed the port paths from the reference register that
-the SDC had picked before its clock swaps; the routing miss from the router's ten-iteration limit.
-Neither fix was run. Release 1.0 is not made.
+The block is **signed off**, and release 1.0 is commit 4712d60. `make signoff` in a clean clone
+of main rebuilt the layout route_7; its own sign-off run passed every check and failed only on
+three pending rows of route_6 that had nothing left to fail under them. With those rows removed,
+`signoff run signoff/lowland_tpf.toml --record` on the same database read SIGNOFF PASS in both
+modes (28 passed) and wrote `runs/signoff.csv`, and `signoff run signoff/lowland_tpf.toml
+--release` on a clean clone of 4712d60 read SIGNOFF PASS as a release (29 passed, nothing open).
+Later commits change only documents and run records. Our own checks (`make own-checks`,
+`make own-views`) pass on the same database.
 
-The previous layout, route_5, was built from the same flow stages in the cached build folder and
-reads SIGNOFF PASS in both modes (`signoff run signoff/lowland_tpf.toml --record` on its ECO round,
-ECO stage of commit de9315f); its figures are the record in `runs/signoff.csv`. The clean clone
-placed identically but built a slightly different clock tree, and from there on a different layout,
-so route_5 is not what `make signoff` rebuilds. The records are `runs/route_5.rst` and
-`runs/route_6.rst`.
+route_7 is the clean clone of route_6 (its build folder empty at the start of route_6; each later
+commit ran again only the stages whose inputs changed): route_6's stages up to global route, the
+route stage again with an iteration limit of 20, the final stage with a recorded routing repair and
+the ECO stage that reads the extraction before the constraints (commits f17c0fe, 118b190 and
+c1ad9d9). The router left one end-of-line keep-out at the waiter macro's pins after 18 iterations as
+after ten, and the final stage mends it by a recorded route of that net. The ECO's passes by mode and
+corner read hold as sign-off does. The records are `runs/route_7.rst` and, for the layout that
+failed before those fixes, `runs/route_6.rst`. Open weaknesses, none of which fails a check, are the
+comment lines of `signoff/pending` and `tb/pending`; among them, detailed routing takes two to three
+hours against the hour aimed at, and the inner pins of the clock tree read up to 144.0 ps at SS,
+which the clock report shows without judging.
 
 The RTL is frozen (content of commit c5a5eaf), and the outline is fixed at die 231.768 x 174.150 um
 and core 229.608 x 171.990 um, 52.2% starting utilization.
@@ -40,32 +45,33 @@ coverage from the freeze on.
 ## Targets and results
 
 Figures are from sign-off (`signoff run`) on each run's ECO round in both modes, and from our own
-checks (`make own-checks`) on the same database. Bench figures are from the frozen RTL. route_6 is
-`make signoff` from a clean clone of commit 95e8708; route_5 is the cached build described above.
+checks (`make own-checks`) on the same database. Bench figures are from the frozen RTL. route_7 is
+the released layout (`make signoff` in a clean clone, commit 118b190 for the flow, `--record` at
+ff938bf); route_6 is the same clone before the routing repair and the ECO's reading order.
 
-| Target | Limit | route_6 (clean clone) | route_5 |
+| Target | Limit | route_7 (released) | route_6 |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1,176 ps | 0 ps | +22.2 ps, outputs +48.3 ps | +39.6 ps, outputs +12.9 ps |
-| Hold, 8 ps uncertainty | 0 ps | **-3.1 ps at SS** (1 endpoint), +0.2 ps at TT, +0.9 ps at FF | +10.0, +6.2, +4.4 ps |
-| Scan shift at 100 MHz | 0 ps | setup +422.2 ps; hold as in the functional mode | setup +425.4 ps |
+| Setup at SS, 0.63 V, 100 C, 1,176 ps | 0 ps | +22.5 ps, outputs +32.5 ps | +22.2 ps, outputs +48.3 ps |
+| Hold, 8 ps uncertainty, both modes | 0 ps | +14.9 ps at SS, +13.7 ps at TT, +5.4 ps at FF | **-3.1 ps at SS**, +0.2 ps at TT, +0.9 ps at FF |
+| Scan shift at 100 MHz | 0 ps | setup +422.2 ps; hold as in the functional mode | setup +422.2 ps |
 | Hit latency | 6 cycles | 6 | 6 |
 | Lookups per cycle (back-to-back hits) | 1.0 | 1.0 | 1.0 |
 | Translations per us per entry | 3.96 | 3.962 (126.77 with 32 entries) | 3.962 |
 | Coverage, lines and branches | 90% | 100% and 100% | 100% and 100% |
-| Instances | about 46,000 planned | 49,606 (38,758 at synthesis) | 49,637 |
+| Instances | about 46,000 planned | 49,606 (38,758 at synthesis) | 49,606 |
 | Outline, 4:3, long side east-west | 52% starting utilization | 52.2%, die 40,362 um2; 55.5% routed | the same |
-| Layers | signals M2 to M7, M8 and M9 power | 0 overflow, **1 router violation** | 0 overflow, 0 violations |
+| Layers | signals M2 to M7, M8 and M9 power | 0 overflow, 0 violations (1 mended by a recorded route) | 0 overflow, **1 router violation** |
 | DRC, LVS | clean | both passed | both passed |
-| Static IR drop | 2% per rail | 1.12% VDD (7.83 mV) | 1.12% VDD, 0.91% VSS |
-| Power, workload | | 50.12 mW (44.68 mW macros) | 50.11 mW |
-| Idle standard-cell power | at most 15% of workload | 13.9% (0.642 of 4.632 mW, TT) | 13.9% (0.641 of 4.627 mW, TT) |
-| SLVT share | at most 35% | 0.4% | 0.3% |
+| Static IR drop | 2% per rail | 1.12% VDD (7.83 mV), 0.91% VSS | 1.12% VDD |
+| Power, workload | | 50.12 mW (44.68 mW macros) | 50.12 mW |
+| Idle standard-cell power | at most 15% of workload | 13.9% (0.642 of 4.633 mW, TT) | 13.9% (0.642 of 4.632 mW, TT) |
+| SLVT share | at most 35% | 0.4% | 0.4% |
 | Instances off the approved list | 0 | 0 | 0 |
 | Scan chains | full scan | 8 chains, 8,256 flops, all shift back | the same |
-| Signal slew | 320 ps | worst 294.1 ps at SS | 300.3 ps |
-| Clock-pin slew at TT (sign-off) | 60 ps | 48.6 ps | 59.1 ps |
-| Clock-pin slew at every corner (clock report) | 60 ps | 54.3 ps at SS on registers, 56.5 ps on macros; inner tree pins up to 121.6 ps, reported only | 63.3 ps at SS |
-| Port register skew | 58.8 ps (5%) | 37.4 ps | 41.2 ps |
+| Signal slew | 320 ps | worst 294.1 ps at SS | 294.1 ps |
+| Clock-pin slew at TT (sign-off) | 60 ps | 48.6 ps | 48.6 ps |
+| Clock-pin slew at every corner (clock report) | 60 ps | 54.3 ps at SS on registers, 56.5 ps on macros; inner tree pins up to 144.0 ps, reported only | 54.3 and 56.5 ps; inner pins up to 121.6 ps |
+| Port register skew | 58.8 ps (5%) | 33.5 ps | 37.4 ps |
 
 ## Layout of the repository
 
@@ -103,10 +109,13 @@ protocol models).
 
 `make signoff` builds the layout from a clean checkout, runs the ECO round on it, runs the whole
 `signoff run signoff/lowland_tpf.toml` on the result (the hand-off layout, `eco`), and then our own
-checks and the views, and fails if any of them fails. The ECO round swaps threshold flavours for
-slew, setup, hold in both modes and clock-pin slew at SS against the final stage's extraction, which
-uses sign-off's rules and via resistances. `-D layout=final` signs off the
-routed database before the round.
+checks and the views, and fails if any of them fails. The final stage mends what the router leaves
+with recorded routes (`flow/lowland_tpf/route_repair.tcl`), applied only where the router's report
+names their violation and checked by the router's rule check on their box. The ECO round swaps
+threshold flavours for slew, setup, clock-pin slew at SS and hold in both modes against the final
+stage's extraction, which uses sign-off's rules and via resistances, reading the extraction before
+the constraints as sign-off does; then it times hold once more in each mode at each corner alone.
+`-D layout=final` signs off the routed database before the round.
 
 `signoff` judges the block. Our own scripts cover only what it does not measure: the approved-list
 and SLVT check, the scan shift simulation, the four-state reset simulation, utilization, idle power,
