@@ -47,10 +47,10 @@ Detailed routing to the end
 ---------------------------
 
 The router repeated route_6's first ten iterations exactly (17,275, 2,562, 1,752, 66, 26, 14, 14,
-1, 1, 1, 1 violations) and kept the same one violation through its last iteration, the 18th (it
-stops at its own schedule before the limit of 20): the end-of-line keep-out on M4 between
-``u_miss_table.u_waiter.read_data[37]`` and the unused pin ``read_data[40]``. The eight extra
-iterations took about 7 minutes. The stage took 172 minutes, against 128 for route_6, because two
+1, 1, 1, 1 violations, iterations 0 to 10) and kept the same one violation through its 18th and
+last iteration (it ends its own schedule before the limit of 20): the end-of-line keep-out on M4
+between ``u_miss_table.u_waiter.read_data[37]`` and the unused pin ``read_data[40]``. The seven
+iterations after route_6's last took about 6 minutes. The stage took 172 minutes, against 128 for route_6, because two
 ECO trials ran beside it.
 
 Routing repair
