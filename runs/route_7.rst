@@ -165,6 +165,9 @@ of 4712d60, on the same database, read SIGNOFF PASS, 29 passed with the record c
      - passed, passed
      - passed, passed
 
+``make signoff`` run again in the same clone at 4712d60, where no stage had to run again, read
+SIGNOFF PASS, 29 passed, and its own checks and view checks all passed with the figures below.
+
 The mean arrivals at TT are 286.3 ps on ``clk`` and 283.9 ps on ``axi_clk``, and 228.5 and 224.9 ps
 at FF. Bench, coverage (100% lines and branches), mutants, gate-level runs and every other check
 passed as on route_6.
@@ -193,6 +196,5 @@ route mends, and a layout whose router leaves another would need a route of its 
 of the clock tree reach 144.0 ps at SS; the clock, global-route and final stages still read the SDC
 before parasitics, so their own port slacks are off; the ECO's FF and TT passes do not guard setup
 at SS (here they made no swap). The clock stage's difference from route_5, which made route_6 and
-route_7 a layout of their own, was not traced. ``make signoff`` itself ended with an error, because
-its sign-off run failed on the three stale pending rows; the run that signs off is the ``--record``
-run above, on the same database.
+route_7 a layout of their own, was not traced. The first ``make signoff`` ended with an error, because
+its sign-off run failed on the three stale pending rows; run again after they were removed, it passed.

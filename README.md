@@ -17,8 +17,9 @@ three pending rows of route_6 that had nothing left to fail under them. With tho
 `signoff run signoff/lowland_tpf.toml --record` on the same database read SIGNOFF PASS in both
 modes (28 passed) and wrote `runs/signoff.csv`, and `signoff run signoff/lowland_tpf.toml
 --release` on a clean clone of 4712d60 read SIGNOFF PASS as a release (29 passed, nothing open).
-Later commits change only documents and run records. Our own checks (`make own-checks`,
-`make own-views`) pass on the same database.
+`make signoff` run again in the same clone at 4712d60 (no stage ran again) read SIGNOFF PASS,
+29 passed, and every own check and view check passed. Later commits change only documents and run
+records.
 
 route_7 is the clean clone of route_6 (its build folder empty at the start of route_6; each later
 commit ran again only the stages whose inputs changed): route_6's stages up to global route, the
