@@ -11,15 +11,13 @@ SRAM macros.
 
 ## Status
 
-The block is **signed off**, and release 1.0 is commit 4712d60. `make signoff` in a clean clone
-of main rebuilt the layout route_7; its own sign-off run passed every check and failed only on
-three pending rows of route_6 that had nothing left to fail under them. With those rows removed,
-`signoff run signoff/lowland_tpf.toml --record` on the same database read SIGNOFF PASS in both
-modes (28 passed) and wrote `runs/signoff.csv`, and `signoff run signoff/lowland_tpf.toml
---release` on a clean clone of 4712d60 read SIGNOFF PASS as a release (29 passed, nothing open).
-`make signoff` run again in the same clone at 4712d60 (no stage ran again) read SIGNOFF PASS,
-29 passed, and every own check and view check passed. Later commits change only documents and run
-records.
+The block is **not signed off**. Release 1.0 (commit 4712d60, layout route_7) passed `signoff run
+--release`, but its routed netlist holds 3,208 instances of fractional drives (`A2O1A1O1Ixp25`,
+`NAND4xp25`, `NOR4xp25`, `NOR4xp75`), 6.5% of its cells. The specification removes every
+fractional-drive logic variant, and the approved-list script removed only the suffixes xp33, xp5
+and xp67, so release 1.0 is off the approved list and our cell-list check, which reads that script's
+list, passed it wrongly. The miss stands in `signoff/pending` under `check_cells`. The list script
+is being corrected and the frozen RTL resynthesized and rebuilt through sign-off.
 
 route_7 is the clean clone of route_6 (its build folder empty at the start of route_6; each later
 commit ran again only the stages whose inputs changed): route_6's stages up to global route, the
@@ -67,7 +65,7 @@ ff938bf); route_6 is the same clone before the routing repair and the ECO's read
 | Power, workload | | 50.12 mW (44.68 mW macros) | 50.12 mW |
 | Idle standard-cell power | at most 15% of workload | 13.9% (0.642 of 4.633 mW, TT) | 13.9% (0.642 of 4.632 mW, TT) |
 | SLVT share | at most 35% | 0.4% | 0.4% |
-| Instances off the approved list | 0 | 0 | 0 |
+| Instances off the approved list | 0 | **3,208** (xp25 and xp75 drives; the check's list kept them) | 3,208 |
 | Scan chains | full scan | 8 chains, 8,256 flops, all shift back | the same |
 | Signal slew | 320 ps | worst 294.1 ps at SS | 294.1 ps |
 | Clock-pin slew at TT (sign-off) | 60 ps | 48.6 ps | 48.6 ps |
