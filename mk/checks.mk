@@ -74,6 +74,8 @@ check-scripts:
 	@mkdir -p $(CHECKS_CASES)
 	CASE_SOURCE_DB=$(CHECKS_CASE_PLACED) CASE_OUT_DB=$(CHECKS_CASES)/cells_off_list.odb $(CHECKS_OPENROAD) tests/cases/cells_off_list.tcl > $(CHECKS_CASES)/cells_off_list.edit.log 2>&1
 	$(call checks_expect_fail,cells_off_list,check_cells,1 instances off the list,CHECK_CELLS_DB=$(CHECKS_CASES)/cells_off_list.odb $(CHECKS_OPENROAD) scripts/check_cells.tcl)
+	CASE_SOURCE_DB=$(CHECKS_CASE_PLACED) CASE_OUT_DB=$(CHECKS_CASES)/cells_fractional_drive.odb $(CHECKS_OPENROAD) tests/cases/cells_fractional_drive.tcl > $(CHECKS_CASES)/cells_fractional_drive.edit.log 2>&1
+	$(call checks_expect_fail,cells_fractional_drive,check_cells,1 instances off the list,CHECK_CELLS_DB=$(CHECKS_CASES)/cells_fractional_drive.odb $(CHECKS_OPENROAD) scripts/check_cells.tcl)
 	CASE_SOURCE_DB=$(CHECKS_CASE_PLACED) CASE_OUT_DB=$(CHECKS_CASES)/cells_slvt_share.odb $(CHECKS_OPENROAD) tests/cases/cells_slvt_share.tcl > $(CHECKS_CASES)/cells_slvt_share.edit.log 2>&1
 	$(call checks_expect_fail,cells_slvt_share,check_cells,SLVT 40,CHECK_CELLS_DB=$(CHECKS_CASES)/cells_slvt_share.odb $(CHECKS_OPENROAD) scripts/check_cells.tcl)
 	$(call checks_expect_fail,scan_tied_enable,scan_shift_sim,1 of 8 chains,scripts/scan_shift_sim tests/cases/scan_tied_enable.v --work $(CHECKS_CASES)/scan_tied_enable)

@@ -76,7 +76,8 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  if {![dict exists $approved $name]} {
+  # A fractional drive is off the list by its name too, so a list that kept one still fails here
+  if {![dict exists $approved $name] || ([regexp {^[A-Za-z0-9]+?xp[0-9]+_ASAP7} $name] && ![string match FILLER* $name])} {
     dict incr off_list $name
   }
   if {$class eq "standard"} {
@@ -94,8 +95,9 @@ foreach inst [$block getInsts] {
 # Rules of the approved list, as flow/cells/approved.tcl derived them from the installed kit
 puts "approved list: $approved_file, [dict size $approved] cells"
 puts "rules: every cell of the kit's standard-cell LEFs and Liberty ($::env(FLOW_HOME)/platforms/asap7),\
-  less fractional drives xp33, xp5 and xp67 other than fillers, AOI and OAI cells of more than four inputs,\
-  and flops with an asynchronous set or reset; SLVT at most ${slvt_limit}% of the standard cells"
+  less every fractional drive (suffix xpN: the kit has xp2, xp25, xp33, xp5, xp67 and xp75) other than fillers,\
+  AOI and OAI cells of more than four inputs, and flops with an asynchronous set or reset;\
+  SLVT at most ${slvt_limit}% of the standard cells"
 set log_file [file join [file dirname $approved_file] approved.log]
 set removed_file [file join [file dirname $approved_file] removed.txt]
 if {![file exists $log_file] || ![file exists $removed_file]} {

@@ -3,9 +3,13 @@
 # usage: tclsh flow/cells/approved.tcl OUT_DIR
 #
 # The list starts from every cell of the kit's standard-cell library (its LEFs and Liberty) and only removes:
-# the fractional drives xp33, xp5 and xp67 other than fillers, AOI and OAI cells of more than four inputs, and flops with an
-# asynchronous set or reset. The SLVT cap is not a removal: the flow's Vt choices hold it and the cell-list
-# check measures it.
+# every fractional drive (a drive strength below one, suffix xpN) other than fillers, AOI and OAI cells of
+# more than four inputs, and flops with an asynchronous set or reset. The SLVT cap is not a removal: the
+# flow's Vt choices hold it and the cell-list check measures it.
+#
+# The specification names xp33, xp5 and xp67 as the common fractional drives. We read the rule as the
+# whole class, since a weaker drive than the ones it names cannot be meant to stay. The kit's cells carry
+# xp2, xp25, xp33, xp5, xp67 and xp75 (NAND5xp2, NAND4xp25, NOR4xp75 and so on), and every one goes.
 
 set kit $env(FLOW_HOME)/platforms/asap7
 set out_dir [lindex $argv 0]
@@ -75,7 +79,7 @@ proc cell_spans {text path} {
 proc removal_reason {name body} {
   regexp {^([A-Za-z0-9]+?)(x[0-9p]+[a-zA-Z]*)_ASAP7} $name -> base drive
   set inputs [regexp -all {direction\s*:\s*input\s*;} $body]
-  if {[regexp {^xp(33|5|67)([^0-9]|$)} $drive] && ![string match FILLER* $name]} {
+  if {[regexp {^xp[0-9]+} $drive] && ![string match FILLER* $name]} {
     return "fractional drive $drive"
   }
   if {[regexp {^(AOI|OAI)[0-9]+$} $base] && $inputs > 4} {
@@ -141,6 +145,17 @@ foreach name [lsort [dict keys $kit_cells]] {
 set channel [open $out_dir/approved.txt w]
 puts $channel [join $approved \n]
 close $channel
+
+# Fractional suffixes found in the kit, for the report
+set suffixes [dict create]
+foreach name [dict keys $reasons] {
+  if {[regexp {^fractional drive (xp[0-9]+)} [dict get $reasons $name] -> suffix]} {
+    dict incr suffixes $suffix
+  }
+}
+foreach suffix [lsort [dict keys $suffixes]] {
+  puts "approved: fractional drive $suffix, [dict get $suffixes $suffix] cells removed"
+}
 
 set channel [open $out_dir/removed.txt w]
 foreach name [lsort [dict keys $reasons]] {
