@@ -86,4 +86,6 @@ check-scripts:
 	$(call checks_expect_fail,clock_unclocked,clock_report,reached by no clock,scripts/clock_report $(CHECKS_CASES)/clock_unclocked.odb --work $(CHECKS_CASES)/clock_unclocked)
 	CASE_SOURCE_DB=$(CHECKS_CASE_CTS) CASE_OUT_DB=$(CHECKS_CASES)/clock_slow_leaf.odb $(CHECKS_OPENROAD) tests/cases/clock_slow_leaf.tcl > $(CHECKS_CASES)/clock_slow_leaf.edit.log 2>&1
 	$(call checks_expect_fail,clock_slow_leaf,clock_report,register clock pins over 60 ps slew,scripts/clock_report $(CHECKS_CASES)/clock_slow_leaf.odb --work $(CHECKS_CASES)/clock_slow_leaf)
+	CASE_SOURCE_DB=$(CHECKS_CASE_CTS) CASE_OUT_DB=$(CHECKS_CASES)/clock_slow_tree.odb $(CHECKS_OPENROAD) tests/cases/clock_slow_tree.tcl > $(CHECKS_CASES)/clock_slow_tree.edit.log 2>&1
+	$(call checks_expect_fail,clock_slow_tree,clock_report,clock tree pins over 60 ps slew,scripts/clock_report $(CHECKS_CASES)/clock_slow_tree.odb --work $(CHECKS_CASES)/clock_slow_tree)
 	$(call checks_expect_fail,power_idle_lookups,idle_power,% of the workload,scripts/idle_power $(CHECKS_CASE_CTS) --idle-driver tests/cases/power_idle_lookups.sv --work $(CHECKS_CASES)/power_idle_lookups)

@@ -99,25 +99,46 @@ foreach sink $sinks {
   set slew [get_property $pin slew_max]
   puts "SINK $class $full_name $clocks $on_port $early $late $slew"
 }
-# Every other pin of the clock tree: the inputs of its buffers, gates and inverters on clock nets
+# Every other pin of the clock network, found by walking forward from the clock ports: the inputs of its
+# buffers, inverters, gates and muxes. Net types are not trusted, since buffers added by insert_buffer
+# leave their nets as signal nets.
 set sink_pins [dict create]
 foreach sink $sinks {
   dict set sink_pins [lindex $sink 3] 1
 }
 set tree_count 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+set visited [dict create]
+set pending {}
+foreach port {clk axi_clk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    lappend pending [$bterm getNet]
+  }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[dict exists $visited [$net getName]]} {
     continue
   }
+  dict set visited [$net getName] 1
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [dict exists $sink_pins $iterm]} {
       continue
     }
-    set full_name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set full_name [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
     set pin [get_pins -quiet $full_name]
     set slew [expr {$pin eq "" ? "-" : [get_property $pin slew_max]}]
     puts "TREE $full_name $slew"
     incr tree_count
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
   }
 }
 puts "DONE $mode $corner [llength $sinks] sinks [sta::unit_scale_abbreviation time] $tree_count tree"

@@ -236,62 +236,119 @@ foreach pair $macro_clock_pins {
   incr macro_index
 }
 
-# Clock-pin slew
-# Sign-off limits clock-pin slew at the typical corner. Drivers whose clock pins see more than the target at
-# the slow corner on the placement estimate are sized up a step at a time, and where the largest buffer
-# is not enough (an upper level of the tree with registers hung on it), those clock pins move to a buffer
-# of their own at their centre.
-proc clock_pin_slew_repair {} {
-  global clock_buffers clock_leaf_slew dbu
+# Clock-path slew
+# The constraints hold every pin of the clock network to 60 ps at every corner: register and macro clock
+# pins and the inputs of the tree's own buffers and gates. The tree is built to the target below that at
+# the slow corner on the placement estimate. A buffer that drives a pin over the target is sized up a step
+# at a time. Where it is the largest already, or the driver is a clock gate or a port, the pins over the
+# target move to a new buffer: at their centre when they lie near the driver, or halfway along the wire
+# when it is long, so that a long wire of the upper levels is cut in two. Clock gates keep their size,
+# since the gate-level simulations carry a model of each gate cell.
+proc clock_network_pins {} {
+  set block [ord::get_db_block]
+  set pins {}
+  set visited [dict create]
+  set pending {}
+  foreach port {clk axi_clk} {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lappend pins $iterm
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc clock_tree_slew_repair {} {
+  global clock_buffers clock_leaf_slew clock_split_reach dbu
+  set block [ord::get_db_block]
   set sized 0
   set split 0
   set_propagated_clock [all_clocks]
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
     set slow [dict create]
     set worst_slew 0.0
-    foreach pin [all_registers -clock_pins] {
+    set worst_pin ""
+    set count 0
+    foreach iterm [clock_network_pins] {
+      set pin [get_pins -quiet [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        continue
+      }
       set slew [get_property $pin slew_max]
-      set worst_slew [expr {max($worst_slew, $slew)}]
+      incr count
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [sta::get_full_name $pin]
+      }
       if {$slew > $clock_leaf_slew} {
-        dict lappend slow [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+        dict lappend slow [[$iterm getNet] getName] $iterm
       }
     }
-    puts "clock: clock-pin slew round $round, worst [format %.1f $worst_slew] ps at the slow corner,\
-      [dict size $slow] nets over [format %.0f $clock_leaf_slew] ps"
+    puts "clock: clock-path slew round $round, $count pins, worst [format %.1f $worst_slew] ps at the slow\
+      corner at $worst_pin, [dict size $slow] nets over [format %.0f $clock_leaf_slew] ps"
     if {[dict size $slow] == 0} {
       break
     }
-    dict for {net_name pins} $slow {
-      set net [[ord::get_db_block] findNet $net_name]
+    dict for {net_name iterms} $slow {
+      set net [$block findNet $net_name]
       set driver [net_driver_inst $net]
-      if {$driver eq ""} {
-        continue
-      }
-      set size [lsearch -exact $clock_buffers [[$driver getMaster] getName]]
-      if {$size >= 0 && $size < [llength $clock_buffers] - 1} {
-        $driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
-        incr sized
-        continue
+      if {$driver ne ""} {
+        set size [lsearch -exact $clock_buffers [[$driver getMaster] getName]]
+        if {$size >= 0 && $size < [llength $clock_buffers] - 1} {
+          $driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
+          incr sized
+          continue
+        }
+        set box [$driver getBBox]
+        set from_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set from_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      } else {
+        set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+        set from_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set from_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       }
       set x 0.0
       set y 0.0
-      foreach pin $pins {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-        set x [expr {$x + $pin_x / double($dbu) / [llength $pins]}]
-        set y [expr {$y + $pin_y / double($dbu) / [llength $pins]}]
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x / double($dbu) / [llength $iterms]}]
+        set y [expr {$y + $pin_y / double($dbu) / [llength $iterms]}]
       }
-      insert_buffer -buffer_cell [lindex $clock_buffers end-1] -net $net_name \
-        -load_pins [lmap pin $pins {sta::get_full_name $pin}] -location [list $x $y] \
-        -buffer_name clock_slew_$::clock_slew_index -net_name clock_slew_net_$::clock_slew_index
+      if {abs($x - $from_x) + abs($y - $from_y) > $clock_split_reach} {
+        set x [expr {($x + $from_x) / 2.0}]
+        set y [expr {($y + $from_y) / 2.0}]
+      }
+      set load_names [lmap iterm $iterms {string cat [string map {\\ {}} [[$iterm getInst] getName]] / [[$iterm getMTerm] getName]}]
+      insert_buffer -buffer_cell [lindex $clock_buffers end-1] -net $net_name -load_pins $load_names \
+        -location [list $x $y] -buffer_name clock_slew_$::clock_slew_index -net_name clock_slew_net_$::clock_slew_index
       incr ::clock_slew_index
       incr split
     }
   }
-  puts "clock: clock-pin slew, $sized drivers sized up, $split buffers added"
+  puts "clock: clock-path slew, $sized drivers sized up, $split buffers added"
 }
 set clock_slew_index 0
-clock_pin_slew_repair
+clock_tree_slew_repair
 
 # Leaf balance
 # The tree builder balances gated branches against free ones only coarsely. Every leaf whose sinks are
@@ -374,7 +431,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
 }
 
 # The balance's own buffers drive their leaves from the leaves' centre, but are checked too.
-clock_pin_slew_repair
+clock_tree_slew_repair
 
 # Insertion delay
 # clk and axi_clk rise together at the pins, and paths between them are timed in one clk period, so the

@@ -108,8 +108,11 @@ set slew_margin 25
 set cap_margin 20
 set setup_margin 35
 set hold_margin 15
-# Clock pins at the slow corner on the placement estimate; sign-off limits them to 60 ps at TT.
+# Clock-network pins at the slow corner on the placement estimate; the constraints limit them to 60 ps.
 set clock_leaf_slew 50.0
+# A tree pin over that target moves to a new buffer at the centre of its group within this reach of the
+# driver, and halfway along the wire beyond it.
+set clock_split_reach 40.0
 set hold_buffer_percent 30
 
 # Routing

@@ -20,6 +20,10 @@ if {$::sdc_mode eq "scan_shift"} {
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name axi_clk -period $axi_clk_period [get_ports axi_clk]
 
+# Clock-path transition
+# 60 ps at every pin of both trees and at every corner, the clock-pin slew that sign-off holds at TT
+set_max_transition -clock_path 60 [all_clocks]
+
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
