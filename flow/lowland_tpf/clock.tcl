@@ -309,24 +309,30 @@ proc clock_tree_slew_repair {} {
     if {[dict size $slow] == 0} {
       break
     }
+    # Sizing first, then the splits on a fresh estimate: an insert_buffer next to a driver swapped in the
+    # same estimate stopped the stage with EST-0104.
+    set splits {}
     dict for {net_name iterms} $slow {
+      set driver [net_driver_inst [$block findNet $net_name]]
+      set size [expr {$driver eq "" ? -1 : [lsearch -exact $clock_buffers [[$driver getMaster] getName]]}]
+      if {$size >= 0 && $size < [llength $clock_buffers] - 1} {
+        $driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
+        incr sized
+      } else {
+        lappend splits $net_name $iterms
+      }
+    }
+    estimate_parasitics -placement
+    foreach {net_name iterms} $splits {
       set net [$block findNet $net_name]
       set driver [net_driver_inst $net]
       if {$driver ne ""} {
-        set size [lsearch -exact $clock_buffers [[$driver getMaster] getName]]
-        if {$size >= 0 && $size < [llength $clock_buffers] - 1} {
-          $driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
-          incr sized
-          continue
-        }
         set box [$driver getBBox]
-        set from_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set from_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       } else {
         set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-        set from_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set from_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       }
+      set from_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set from_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       set x 0.0
       set y 0.0
       foreach iterm $iterms {
