@@ -240,10 +240,9 @@ foreach pair $macro_clock_pins {
 # The constraints hold every pin of the clock network to 60 ps at every corner: register and macro clock
 # pins and the inputs of the tree's own buffers and gates. The tree is built to the target below that at
 # the slow corner on the placement estimate. A buffer that drives a pin over the target is sized up a step
-# at a time. Where it is the largest already, or the driver is a clock gate or a port, the pins over the
-# target move to a new buffer: at their centre when they lie near the driver, or halfway along the wire
-# when it is long, so that a long wire of the upper levels is cut in two. Clock gates keep their size,
-# since the gate-level simulations carry a model of each gate cell.
+# at a time, and so is a clock gate up to ICGx5. Where the driver is the largest already, or a port, the pins over the
+# target move in groups that lie together to new buffers: at a group's centre when it lies near the
+# driver, or halfway along the wire when it is far, so that a long wire of the upper levels is cut in two.
 proc clock_network_pins {} {
   set block [ord::get_db_block]
   set pins {}
@@ -284,7 +283,10 @@ proc clock_tree_slew_repair {} {
   set split 0
   set_propagated_clock [all_clocks]
   for {set round 0} {$round < 6} {incr round} {
+    # A fresh estimate alone left the slews of moved pins at their old values, so every delay is found again
     estimate_parasitics -placement
+    sta::delays_invalid
+    sta::find_delays
     set slow [dict create]
     set worst_slew 0.0
     set worst_pin ""
@@ -318,6 +320,9 @@ proc clock_tree_slew_repair {} {
       if {$size >= 0 && $size < [llength $clock_buffers] - 1} {
         $driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
         incr sized
+      } elseif {$driver ne "" && [regexp {^ICGx([1-4])_(ASAP7_75t_[A-Z]+)$} [[$driver getMaster] getName] -> gate_size suffix]} {
+        $driver swapMaster [[ord::get_db] findMaster ICGx[expr {$gate_size + 1}]_$suffix]
+        incr sized
       } else {
         lappend splits $net_name $iterms
       }
@@ -333,22 +338,45 @@ proc clock_tree_slew_repair {} {
       }
       set from_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set from_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      set x 0.0
-      set y 0.0
+
+      # Pins over the target in groups that lie together, farthest first
+      set located {}
       foreach iterm $iterms {
         lassign [$iterm getAvgXY] found pin_x pin_y
-        set x [expr {$x + $pin_x / double($dbu) / [llength $iterms]}]
-        set y [expr {$y + $pin_y / double($dbu) / [llength $iterms]}]
+        set pin_x [expr {$pin_x / double($dbu)}]
+        set pin_y [expr {$pin_y / double($dbu)}]
+        lappend located [list [expr {abs($pin_x - $from_x) + abs($pin_y - $from_y)}] $pin_x $pin_y $iterm]
       }
-      if {abs($x - $from_x) + abs($y - $from_y) > $clock_split_reach} {
-        set x [expr {($x + $from_x) / 2.0}]
-        set y [expr {($y + $from_y) / 2.0}]
+      set located [lsort -real -decreasing -index 0 $located]
+      while {[llength $located]} {
+        lassign [lindex $located 0] - seed_x seed_y
+        set group {}
+        set rest {}
+        foreach item $located {
+          lassign $item - pin_x pin_y
+          if {abs($pin_x - $seed_x) + abs($pin_y - $seed_y) <= $clock_split_reach / 2.0} {
+            lappend group $item
+          } else {
+            lappend rest $item
+          }
+        }
+        set located $rest
+        set x 0.0
+        set y 0.0
+        foreach item $group {
+          set x [expr {$x + [lindex $item 1] / [llength $group]}]
+          set y [expr {$y + [lindex $item 2] / [llength $group]}]
+        }
+        if {abs($x - $from_x) + abs($y - $from_y) > $clock_split_reach} {
+          set x [expr {($x + $from_x) / 2.0}]
+          set y [expr {($y + $from_y) / 2.0}]
+        }
+        set load_names [lmap item $group {string cat [string map {\\ {}} [[[lindex $item 3] getInst] getName]] / [[[lindex $item 3] getMTerm] getName]}]
+        insert_buffer -buffer_cell [lindex $clock_buffers end-1] -net $net_name -load_pins $load_names \
+          -location [list $x $y] -buffer_name clock_slew_$::clock_slew_index -net_name clock_slew_net_$::clock_slew_index
+        incr ::clock_slew_index
+        incr split
       }
-      set load_names [lmap iterm $iterms {string cat [string map {\\ {}} [[$iterm getInst] getName]] / [[$iterm getMTerm] getName]}]
-      insert_buffer -buffer_cell [lindex $clock_buffers end-1] -net $net_name -load_pins $load_names \
-        -location [list $x $y] -buffer_name clock_slew_$::clock_slew_index -net_name clock_slew_net_$::clock_slew_index
-      incr ::clock_slew_index
-      incr split
     }
   }
   puts "clock: clock-path slew, $sized drivers sized up, $split buffers added"
@@ -361,6 +389,7 @@ clock_tree_slew_repair
 # clocked well ahead of the clock's late tail gets delay buffers ahead of its driver, at the slow corner.
 # The target is taken once, so that later rounds only correct the count.
 estimate_parasitics -placement
+sta::delays_invalid
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
 set balance_index 0
@@ -434,6 +463,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     break
   }
   estimate_parasitics -placement
+  sta::delays_invalid
 }
 
 # The balance's own buffers drive their leaves from the leaves' centre, but are checked too.
@@ -444,6 +474,7 @@ clock_tree_slew_repair
 # shorter tree gets buffers at its root until the mean register arrivals at the slow corner differ by
 # less than one buffer's delay.
 estimate_parasitics -placement
+sta::delays_invalid
 set delay_buffer_ps 15.0
 for {set round 0} {$round < 24} {incr round} {
   set clk_latency [mean_clock_arrival clk slow]
@@ -460,5 +491,6 @@ for {set round 0} {$round < 24} {incr round} {
     -location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {[$pin_box yMin] / double($dbu) - 3.0}]] \
     -buffer_name ${shorter}_delay_$round
   estimate_parasitics -placement
+  sta::delays_invalid
 }
 detailed_placement
