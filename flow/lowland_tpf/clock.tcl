@@ -494,3 +494,16 @@ for {set round 0} {$round < 24} {incr round} {
   sta::delays_invalid
 }
 detailed_placement
+
+# Clock net types
+# Nets made by insert_buffer are signal nets. The ECO's clock steps take the clock network by net type,
+# so every net of the network is marked as a clock net.
+set clock_nets 0
+foreach iterm [clock_network_pins] {
+  set net [$iterm getNet]
+  if {[$net getSigType] ne "CLOCK"} {
+    $net setSigType CLOCK
+    incr clock_nets
+  }
+}
+puts "clock: $clock_nets nets of the clock network marked as clock nets"
