@@ -8,7 +8,9 @@
 #
 # The main pass (flow constraints, both modes by case analysis, three corners) runs the slew, setup,
 # clock-slew and hold steps in that order. Each later pass reads one mode's constraints at one corner,
-# as sign-off does, and runs only a hold step on data-path cells, which moves no clock arrival.
+# as sign-off does, and runs only a hold step on data-path cells, which moves no clock arrival. Its
+# guard session holds the functional mode at SS and keeps a swap only if every path that the swap can
+# move still meets the setup margin there.
 
 set eco_flavours {SL L R}
 set eco_slew_limit [expr {320.0 * (1 - $eco_slew_margin / 100.0)}]
@@ -168,12 +170,175 @@ proc eco_net_driver {net} {
 }
 set eco_clock_slew_target [expr {60.0 * (1 - $eco_slew_margin / 100.0)}]
 
+# Worst setup of the paths that a swap of the cell can move: those through its outputs, and those
+# through the drivers of its inputs, which see its input capacitance
+proc eco_cell_setup {inst} {
+  set worst Inf
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    if {[$iterm isOutputSignal]} {
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName]"
+    } else {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend names "[[$other getInst] getName]/[[$other getMTerm] getName]"
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          lappend names [$bterm getName]
+        }
+      }
+    }
+    foreach name $names {
+      set pin [sta::find_pin $name]
+      if {$pin eq "" || $pin eq "NULL"} {
+        error "eco: no timing pin $name"
+      }
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack]} {
+        error "eco: slack of $name reads '$slack'"
+      }
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# Registers and macros below a clock net
+proc eco_clock_registers {net} {
+  set registers {}
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set below {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set below [concat $below [eco_clock_registers [$iterm getNet]]]
+      }
+    }
+    if {[llength $below]} {
+      set registers [concat $registers $below]
+    } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+# Worst setup after a swap of the cell. On a clock net it also moves the clock arrival of every
+# register below that net, so their paths count too.
+proc eco_swap_setup {inst} {
+  set cells [list $inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set cells [concat $cells [eco_clock_registers $net]]
+    }
+  }
+  set worst Inf
+  foreach cell [lsort -unique $cells] {
+    set worst [expr {min($worst, [eco_cell_setup $cell])}]
+  }
+  return $worst
+}
+
+# Setup guard session
+# Swaps come in one a line from the pass on standard input. Each is made, and undone again if a path
+# that it moves falls under the setup margin, so this database follows the pass's.
+if {$eco_pass eq "guard"} {
+  set block [ord::get_db_block]
+  puts "eco guard: ready [sta::time_sta_ui [sta::worst_slack_cmd max]]"
+  flush stdout
+  while {[gets stdin line] >= 0} {
+    switch -- [lindex $line 0] {
+      worst {
+        puts "eco guard: worst [sta::time_sta_ui [sta::worst_slack_cmd max]]"
+      }
+      swap {
+        lassign $line command name old new
+        set inst [$block findInst $name]
+        set master [[ord::get_db] findMaster $new]
+        if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $old} {
+          error "eco guard: cannot follow $line"
+        }
+        $inst swapMaster $master
+        set slack [eco_swap_setup $inst]
+        set verdict kept
+        if {$slack < $eco_setup_margin} {
+          $inst swapMaster [[ord::get_db] findMaster $old]
+          set verdict refused
+        }
+        puts "eco guard: $verdict $slack [sta::time_sta_ui [sta::worst_slack_cmd max]]"
+      }
+      quit {
+        break
+      }
+      default {
+        error "eco guard: unknown request $line"
+      }
+    }
+    flush stdout
+  }
+  return
+}
+
+# Requests to the guard session, or with none its next answer; its other output goes to this log
+proc eco_guard_request {{request ""}} {
+  if {$request ne ""} {
+    puts $::eco_guard $request
+  }
+  while {[gets $::eco_guard line] >= 0} {
+    if {[regexp {^eco guard: (.*)$} $line -> reply]} {
+      return $reply
+    }
+    puts "guard: $line"
+  }
+  catch {close $::eco_guard} message
+  error "eco: the setup guard session ended before it answered '$request': $message"
+}
+
+# Functional setup at SS after a hold swap, kept only at or above the margin
+# The main pass times it itself with the test inputs held low. A later pass asks its guard session,
+# which also makes the swap.
+proc eco_setup_guard {inst old} {
+  set new [[$inst getMaster] getName]
+  if {$::eco_pass eq "main"} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set slack [eco_swap_setup $inst]
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set verdict [expr {$slack >= $::eco_setup_margin ? "kept" : "refused"}]
+    set label "func setup"
+  } else {
+    lassign [eco_guard_request [list swap [$inst getName] $old $new]] verdict slack worst
+    set label "func/slow setup"
+  }
+  puts "eco: $label after [$inst getName] $old to $new, [format %.1f $slack] ps on the paths\
+    it moves, worst [format %.1f $worst] ps, $verdict"
+  return [expr {$verdict eq "kept"}]
+}
+
 proc eco_summary {} {
   if {$::eco_pass eq "main"} {
     return [flow_slack_summary]
   }
   lassign [eco_mode_slacks] setup hold
-  return [format "$::eco_pass setup %.1f ps, $::eco_pass hold %.1f ps" $setup $hold]
+  set worst [lindex [eco_guard_request worst] 1]
+  return [format "$::eco_pass setup %.1f ps, $::eco_pass hold %.1f ps, func/slow setup %.1f ps" $setup $hold $worst]
+}
+
+if {$eco_pass ne "main"} {
+  set reply [eco_guard_request]
+  if {[lindex $reply 0] ne "ready"} {
+    error "eco: the setup guard session answered '$reply' at its start"
+  }
 }
 puts "eco: $eco_pass pass, start, [eco_summary]"
 
@@ -271,7 +436,8 @@ foreach item [lrange $clock_nets 0 19] {
 # On each path under the margin, the cells of the data path from the launching register on go to a
 # slower flavour, the buffer that clocks the capturing register to a faster one, and the buffer that
 # clocks the launching register to a slower one. A clock swap is kept only if its net's clock pins stay
-# within the clock-slew target, or no worse than before where they were over it.
+# within the clock-slew target, or no worse than before where they were over it. Every swap also keeps
+# the functional setup at SS of the paths it moves at or above the margin.
 proc eco_clock_driver {inst} {
   if {$inst eq "" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
     return ""
@@ -286,7 +452,7 @@ proc eco_clock_guard {driver} {
     }
   }
   set limit [expr {max($::eco_clock_slew_target, [eco_net_slew $pins])}]
-  return [list expr "\[eco_net_slew {$pins}\] <= $limit"]
+  return [list expr "\[eco_net_slew {$pins}\] <= $limit && \[eco_setup_guard $driver [[$driver getMaster] getName]\]"]
 }
 foreach {mode case} {func 0 scan_shift 1} {
   for {set round 0} {$round < 3} {incr round} {
@@ -299,7 +465,7 @@ foreach {mode case} {func 0 scan_shift 1} {
       lassign $item endpoint cells capture
       set measure [eco_endpoint_measure $endpoint min $case]
       foreach inst $cells {
-        while {[eco_try $inst 1 $measure]} {}
+        while {[eco_try $inst 1 $measure "" 0.0 [list eco_setup_guard $inst [[$inst getMaster] getName]]]} {}
       }
       set capture_driver [eco_clock_driver $capture]
       if {$capture_driver ne ""} {
@@ -319,9 +485,8 @@ foreach {mode case} {func 0 scan_shift 1} {
 # On each path under the margin, the combinational cells of the data path go to a slower flavour. The
 # registers and the clock tree are left alone: a register's clock-to-output serves every path it starts,
 # and a clock swap would move the arrivals that the port budgets count from. A slower cell only gains
-# hold at the other corners, but what it costs setup at SS is not guarded in the fast and typical
-# passes, which see only their own corner; the functional mode's slow pass comes last and reports the
-# worst setup that is left.
+# hold at the other corners. What it costs setup in the functional mode at SS is checked by the guard
+# session, in the shift passes too, since the shift paths' cells may also serve functional paths.
 for {set round 0} {$round < 3} {incr round} {
   set work [eco_paths min $eco_hold_margin 0]
   puts "eco: hold in $eco_pass, round $round, [llength $work] paths under [format %.1f $eco_hold_margin] ps"
@@ -335,7 +500,7 @@ for {set round 0} {$round < 3} {incr round} {
       if {[[$inst getMaster] isSequential]} {
         continue
       }
-      while {[eco_try $inst 1 $measure]} {}
+      while {[eco_try $inst 1 $measure "" 0.0 [list eco_setup_guard $inst [[$inst getMaster] getName]]]} {}
     }
   }
 }
@@ -344,3 +509,10 @@ for {set round 0} {$round < 3} {incr round} {
 
 puts "eco: $eco_pass pass, end, [eco_summary]"
 puts "eco: $eco_pass pass, $eco_swaps flavour swaps"
+if {$eco_pass ne "main"} {
+  puts $eco_guard quit
+  while {[gets $eco_guard line] >= 0} {
+    puts "guard: $line"
+  }
+  close $eco_guard
+}
