@@ -282,8 +282,10 @@ proc clock_tree_slew_repair {} {
   set sized 0
   set split 0
   set_propagated_clock [all_clocks]
-  for {set round 0} {$round < 6} {incr round} {
-    # A fresh estimate alone left the slews of moved pins at their old values, so every delay is found again
+  for {set round 0} {$round < 8} {incr round} {
+    # New buffers are legalized first: one set down on a macro moved 31 um to its edge. A fresh estimate
+    # alone left the slews of moved pins at their old values, so every delay is found again.
+    detailed_placement
     estimate_parasitics -placement
     sta::delays_invalid
     sta::find_delays
