@@ -167,9 +167,12 @@ and ``make own-views`` checks them against each other, against the layout and ag
      - The routed netlist with scan, clock and hold buffers, for timing and simulation, and the
        same with supplies, taps, fill and decap for LVS.
    * - ``lowland_tpf_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Timing models of the functional mode, one written per session with only its corner loaded.
-       Setup and hold at the inputs and clock-to-output at the outputs are against ``clk`` or
-       ``axi_clk`` at the block pin, with the tree inside the block.
+     - Late timing models of the functional mode, one written per session with only its corner
+       loaded. Setup and hold at the inputs and the latest clock-to-output at the outputs are
+       against ``clk`` or ``axi_clk`` at the block pin, with the tree inside the block.
+   * - ``lowland_tpf_SS_early.lib``, ``_TT_early.lib``, ``_FF_early.lib``
+     - Early timing models, written in the same session as the corner's late model. They have the
+       same arcs and input checks, with the earliest clock-to-output at each output.
    * - ``lowland_tpf_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - Sign-off's extraction. The three are identical, since the kit has one RC set.
    * - ``lowland_tpf_func.sdc``, ``lowland_tpf_scan_shift.sdc``
@@ -178,11 +181,27 @@ and ``make own-views`` checks them against each other, against the layout and ag
 
 The timing models carry no on-chip variation. The block's flat timing with its 5% derates reads up
 to 43.4 ps worse than the SS model (31.1 ps at TT, 24.3 ps at FF) on route_7, against 0.8 ps without
-them, so the top applies its own derates to the model. Each
-output has one clock-to-output figure, the latest, and some outputs change earlier (up to 249 ps at
-SS on ``lookup_req_ready``, whose late path starts at the reset synchronizer), so hold at the top
-must allow for that. The models time ``rst_n`` and ``axi_rst_n`` as setup to ``clk``, but both are
-asynchronous as described under Resets.
+them, so the top applies its own derates to the models.
+
+Each corner has a late model for setup and an early model for hold. The top reads the late model of
+a corner for max and the early model of the same corner for min:
+
+.. code-block:: tcl
+
+   read_liberty -max lowland_tpf_SS.lib
+   read_liberty -min lowland_tpf_SS_early.lib
+
+Setup at the top then sees each output's latest change and hold its earliest. The two differ most at
+``lookup_req_ready``, whose latest change comes from the reset synchronizer and its earliest from the
+register of the L0 schedule. On route_7 it rises 634.3 ps after ``clk`` at the earliest and 862.8 ps
+at the latest at SS, 228.5 ps apart (157.6 ps at TT, 116.0 ps at FF). The next widest is
+``hint_ready``, 114.8 ps apart at SS. The top must time the block with propagated clocks, because with
+ideal clocks OpenSTA moves every figure of the models by the block's insertion delay, which it takes
+from the clock tree path arcs of ``clk`` and ``axi_clk``. ``make own-views`` compares both models of
+every corner with the block's flat timing without derates, and times them in a top as above. On
+route_7 both agree with flat timing within 0.8 ps at every corner. The models time ``rst_n`` and
+``axi_rst_n`` as setup to ``clk`` and ``axi_clk``, but both are asynchronous as described under
+Resets.
 
 The block's timing rests on typical-only SRAM views with a 10% derate, so macro timing in these
 views is an estimate. Whether the block is signed off, and its measured figures, are in the README.

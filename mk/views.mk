@@ -18,7 +18,7 @@ VIEWS_SCRIPTS := flow/lowland_tpf/setup.tcl flow/lib/common.tcl flow/lib/openroa
 VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .pg.v)
 VIEWS_SPEF := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.spef)
 VIEWS_SDC := $(VIEWS_MODES:%=$(VIEWS_DIR)/$(DESIGN)_%.sdc)
-VIEWS_LIBERTY := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.lib)
+VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(addprefix $(VIEWS_DIR)/$(DESIGN)_$(corner),.lib _early.lib))
 VIEWS_CELLS := $(VIEWS_DIR)/$(DESIGN)_cells.rpt
 VIEWS_FILES := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIBERTY) $(VIEWS_CELLS)
 
@@ -66,14 +66,19 @@ $(VIEWS_CELLS): $(VIEWS_DB) scripts/check_cells.tcl $(CELLS)/approved.txt
 	@grep "^check_cells: PASS" $(VIEWS_WORK)/cells.rpt
 	@grep -v -E "^(OpenROAD|Features|This program|Type 'help'|\[INFO ODB)" $(VIEWS_WORK)/cells.rpt > $@
 
-# Timing models, one corner in each session
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/$(DESIGN)_func.sdc flow/stages/views_timing.tcl $(VIEWS_SCRIPTS)
+# Timing models, late and early, one corner in each session
+define views_timing
+$(VIEWS_DIR)/$(DESIGN)_$(1).lib $(VIEWS_DIR)/$(DESIGN)_$(1)_early.lib &: $(VIEWS_DB) $(VIEWS_DIR)/$(DESIGN)_$(1).spef \
+    $(VIEWS_DIR)/$(DESIGN)_func.sdc flow/stages/views_timing.tcl $(VIEWS_SCRIPTS)
 	@mkdir -p $(VIEWS_WORK)
-	$(VIEWS_ENV) VIEWS_CORNER=$* $(VIEWS_OPENROAD) flow/stages/views_timing.tcl > $(VIEWS_WORK)/timing_$*.log 2>&1 \
-	  || (tail -20 $(VIEWS_WORK)/timing_$*.log; exit 1)
+	$(VIEWS_ENV) VIEWS_CORNER=$(1) $(VIEWS_OPENROAD) flow/stages/views_timing.tcl > $(VIEWS_WORK)/timing_$(1).log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/timing_$(1).log; exit 1)
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_timing,$(corner))))
 
 # Own check of the views, which own-checks runs too: it builds the views first
-VIEWS_CHECK := $(PYTHON_EXE) scripts/check_views
+VIEWS_JOBS ?= 4
+VIEWS_CHECK := $(PYTHON_EXE) scripts/check_views --jobs $(VIEWS_JOBS)
 CHECKS_NAMES += views
 
 own-views: views
@@ -88,7 +93,7 @@ check-scripts: check-scripts-views
 
 check-scripts-views: views
 	@mkdir -p $(VIEWS_CASES)
-	@for name in missing lef_pin_moved lef_pin_missing sdc_outside spef_net_missing lib_arc_changed; do \
+	@for name in missing lef_pin_moved lef_pin_missing sdc_outside spef_net_missing lib_arc_changed lib_early_arc_changed; do \
 	  $(PYTHON_EXE) tests/cases/views_$$name.py $(VIEWS_DIR) $(VIEWS_CASES)/$$name > $(VIEWS_CASES)/$$name.edit.log 2>&1 \
 	    || { cat $(VIEWS_CASES)/$$name.edit.log; exit 1; }; \
 	done
@@ -97,7 +102,8 @@ check-scripts-views: views
 	$(call checks_expect_fail,views_lef_pin_missing,check_views,netlist port hint_valid has no LEF pin,$(call VIEWS_CASE_CHECK,lef_pin_missing) --only layout)
 	$(call checks_expect_fail,views_sdc_outside,check_views,lowland_tpf_func.sdc:3 is not a plain constraint,$(call VIEWS_CASE_CHECK,sdc_outside) --only sdc)
 	$(call checks_expect_fail,views_spef_net_missing,check_views,1 driven nets with loads have no SPEF net,$(call VIEWS_CASE_CHECK,spef_net_missing) --only spef --corners SS)
-	$(call checks_expect_fail,views_lib_arc_changed,check_views,model differs from flat timing by 25.0 ps,$(call VIEWS_CASE_CHECK,lib_arc_changed) --only liberty --corners SS)
+	$(call checks_expect_fail,views_lib_arc_changed,check_views,late model differs from flat timing by 25.0 ps,$(call VIEWS_CASE_CHECK,lib_arc_changed) --only liberty --corners SS)
+	$(call checks_expect_fail,views_lib_early_arc_changed,check_views,early model differs from flat timing by 2[45]\.[0-9] ps,$(call VIEWS_CASE_CHECK,lib_early_arc_changed) --only liberty --corners SS)
 
 # Pin map for the integration notes, from the abstract; RUN names the run in its title note
 pin-map: $(VIEWS_DIR)/$(DESIGN).lef

@@ -1,4 +1,4 @@
-# Hand-off timing model of one corner, functional mode
+# Hand-off timing models of one corner, functional mode: the late model and the early one for hold
 source flow/lowland_tpf/setup.tcl
 source $cells_dir/cells.tcl
 source flow/lib/common.tcl
@@ -47,3 +47,66 @@ set channel [open $views_dir/${design}_$corner.lib.tmp w]
 puts -nonewline $channel $text
 close $channel
 file rename -force $views_dir/${design}_$corner.lib.tmp $views_dir/${design}_$corner.lib
+
+# Early model
+# The model writer gives each output its latest clock-to-output only, but an output can change much
+# sooner, for example lookup_req_ready, whose late path starts at the reset synchronizer. So we move each
+# output's delay tables by the difference between its earliest and latest change, and its transition
+# tables by the difference between its min and max slew, both from the block's own timing without
+# derates at the SDC load. Everything else is the late model's, so the two models have the same arcs and
+# the top can read the pair as -max and -min.
+unset_timing_derate
+
+proc output_change {port clock edge transition side} {
+  set changes {}
+  foreach path_end [find_timing_paths -${transition}_to [get_ports $port] -path_delay $side \
+      -group_path_count 1 -endpoint_path_count 1] {
+    set start [[$path_end path] start_path]
+    if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$start tag] -> launch_clock mark]} {
+      error "views: path tag '[$start tag]' to $port not understood"
+    }
+    if {$launch_clock eq $clock && $mark eq [expr {$edge eq "rising" ? "^" : "v"}]} {
+      lappend changes [sta::time_sta_ui [$path_end data_arrival_time]]
+    }
+  }
+  if {![llength $changes]} {
+    error "views: no $side path from $clock $edge to $port $transition"
+  }
+  return [expr {$side eq "min" ? [tcl::mathfunc::min {*}$changes] : [tcl::mathfunc::max {*}$changes]}]
+}
+
+set early_lines {}
+set moved 0
+foreach line [split $text \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
+    set clock ""
+    set type ""
+  } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> clock]} {
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(cell|rise|fall)_?(rise|fall|transition)\(} $line -> first second]} {
+    set table [expr {$first eq "cell" ? "delay $second" : "transition $first"}]
+  } elseif {$type in {rising_edge falling_edge} && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]} {
+    lassign $table kind transition
+    if {$kind eq "delay"} {
+      set edge [lindex [split $type _] 0]
+      set shift [expr {[output_change $pin $clock $edge $transition min] - [output_change $pin $clock $edge $transition max]}]
+    } else {
+      set port [get_ports $pin]
+      set shift [expr {[get_property $port slew_min_$transition] - [get_property $port slew_max_$transition]}]
+    }
+    set values [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}]
+    set line $head[join $values ,]$tail
+    incr moved
+  }
+  lappend early_lines $line
+}
+set text [join $early_lines \n]
+
+set arcs [regexp -all {timing_type : (?:rising|falling)_edge;} $text]
+if {$moved != 4 * $arcs || ![regsub "library \\(${design}_$corner\\)" $text "library (${design}_${corner}_early)" text]} {
+  error "views: $moved tables moved for $arcs output arcs, or no library name, in the early model"
+}
+set channel [open $views_dir/${design}_${corner}_early.lib.tmp w]
+puts -nonewline $channel $text
+close $channel
+file rename -force $views_dir/${design}_${corner}_early.lib.tmp $views_dir/${design}_${corner}_early.lib
