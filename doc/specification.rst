@@ -765,6 +765,45 @@ hit latency of six cycles, on the RTL as first completed. Its rate depends on ho
 ahead: with one hinted line every 25 cycles instead of 24 it measured 3.949.
 
 
+Cell list
+---------
+
+The flow runs on the approved list, which ``flow/cells/approved.tcl`` derives from the installed kit
+at the start of every build. It starts from every cell that has both a layout and Liberty and removes
+three classes: every fractional drive other than the fillers, AOI and OAI cells of more than four
+inputs, and flops with an asynchronous set or reset. The requirements name xp33, xp5 and xp67 as the
+fractional drives. The kit also has xp2 (``NAND5xp2``, ``NOR5xp2``), xp25 (``NAND4xp25``,
+``NOR4xp25``, ``A2O1A1O1Ixp25``) and xp75 (``NAND4xp75``, ``NOR4xp75``), and we read the rule as the
+whole class, because a drive weaker than the ones named cannot be meant to stay. Release 1.0 removed
+only the three named suffixes, and its routed netlist held 3,208 instances of xp25 and xp75 cells, so
+it is superseded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Removed from the kit's 848 cells (four flavours)
+     - Cells
+   * - fractional drive xp2, xp25, xp33, xp5, xp67, xp75
+     - 8, 12, 120, 60, 36, 8
+   * - AOI and OAI with five inputs
+     - 4
+   * - flops with an asynchronous set or reset
+     - 4
+   * - approved
+     - 596
+
+The SLVT cap is not a removal. The flow uses SLVT only where the clock stage and the ECO pick it,
+and the cell-list check measures the share. That check (``scripts/check_cells.tcl``) reads the
+same list and also refuses any cell whose drive is fractional by its name, fillers aside, so a list
+that kept one still fails.
+
+Without the 4-input NAND and NOR and the ``A2O1A1O1I`` cells, synthesis maps those functions to
+``AND4x1``, ``OR4x1`` and two-input gates. The frozen RTL then synthesizes to 39,107 cells (38,769
+on release 1.0's list), and the floorplan stage reads 20,648.3 um2 of standard cells, 52.3% of the
+fixed core, against 20,594.6 um2 and 52.2% at the freeze (run route_8).
+
+
 Floorplan
 ---------
 
