@@ -33,6 +33,8 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   puts "PARASITICS extracted"
 } else {
+  # Clock wires as the flow estimates them
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   puts "PARASITICS estimated"
 }
