@@ -345,7 +345,11 @@ puts "eco: $eco_pass pass, start, [eco_summary]"
 if {$eco_pass eq "main"} {
 
 # Slew
-# The driver of a pin over the limit less the margin goes to a faster flavour.
+# The driver of a pin over the limit less the margin goes to a faster flavour. Worst hold may lose up to
+# half a picosecond here, which the hold step repairs: on route_8 a register's swap that took its
+# output from 338.2 to 292.5 ps cost the worst hold, on another path, 0.017 ps and was refused.
+lassign [eco_mode_slacks] - slew_hold_start
+set slew_hold_floor [expr {$slew_hold_start - 0.5}]
 foreach pin [get_pins -of_objects [get_cells *]] {
   if {[get_property $pin direction] ne "input"} {
     continue
@@ -359,7 +363,7 @@ foreach pin [get_pins -of_objects [get_cells *]] {
     if {[$iterm isOutputSignal]} {
       set name [get_full_name $pin]
       while {[get_property [sta::find_pin $name] slew_max] > $eco_slew_limit
-             && [eco_try [$iterm getInst] -1 {expr {-[get_property [sta::find_pin $name] slew_max]}} 1e9]} {}
+             && [eco_try [$iterm getInst] -1 {expr {-[get_property [sta::find_pin $name] slew_max]}} $slew_hold_floor]} {}
     }
   }
 }
