@@ -120,7 +120,7 @@ after the clock stage. Area is the standard-cell area without taps, fill or macr
      - 49,606
    * - `route_7 <route_7.rst>`_
      - c5a5eaf (frozen), clean clone of route_6: route f17c0fe, final 118b190, ECO c1ad9d9
-     - make signoff and --record, PASS; release 1.0
+     - make signoff and --record, PASS; release 1.0, superseded (cell list)
      - +22.5
      - 0
      - +5.4 (FF)
@@ -128,3 +128,13 @@ after the clock stage. Area is the standard-cell area without taps, fill or macr
      - 0 (1 mended by a recorded route), drc passed
      - 7,214
      - 49,606
+   * - `route_8 <route_8.rst>`_
+     - c5a5eaf (frozen) on the corrected cell list, clean clone, flow e872362
+     - make signoff, FAIL (signal slew at SS, 6 pins); release 1.0 superseded
+     - +37.8
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 (no recorded repair), drc passed
+     - 7,250
+     - 49,708
