@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by working co
 it. Rows R1 to R13 are the faults found then. Rows S1 to S5 come from the review of the changes that
 followed, which moved the L0 schedule, the park buffer and the pipeline depth. Rows C1 to C4 come
 from the review of the clock plan after the first routed layout from the frozen RTL (run route_4),
-and C5 from the clock report of the next one (route_5). Each row gives the failing case, its
+and C5 from the clock report of the next one (route_5). Rows H1 to H4 come from the review of release
+1.0 (route_7) against the requirements. Each row gives the failing case, its
 severity, the fix now in the specification (or why there is none), and what covers it. Testbench
 runs are named by their ``+test`` argument, and protocol model runs by their ``make model`` name.
 
@@ -211,8 +212,45 @@ runs are named by their ``+test`` argument, and protocol model runs by their ``m
        long wires) and 124.3 ps at the macro clock buffers of the issue tree, 47 pins over 60 ps at
        TT. Slow edges there widen the tree's on-chip variation, which the 5% derate covers only on
        average.
-     - Open. The ECO's flavour swaps take some nets under 57 ps but not these: on the released
-       route_7 the net below the group gate still reads 144.0 ps at SS (61 pins over 60 ps at SS,
-       47 at TT). A larger root gate and a limit on the upper-level wire length in the tree builder
-       are needed and were not run.
-     - Clock report (tree pins, reported but not judged)
+     - The constraints limit the transition at every pin of the clock network to 60 ps at every
+       corner. The clock stage reads every pin of the network, sizes drivers and clock gates up and
+       cuts long wires with new buffers until none is over 50 ps at SS (Clock tree). On route_8 the
+       worst pin of the network reads 72.9 ps at SS after the ECO (route_7: 144.0 ps), because the
+       routes of three upper-level nets run longer than the estimate. Open: the clock stage needs a
+       lower target or a closer estimate there.
+     - Clock report (every pin of the network, fails over 60 ps at any corner and mode); sign-off
+       ``electrical`` (the constraints' clock-path limit)
+   * - H1
+     - high
+     - The approved-list script removed the fractional drives xp33, xp5 and xp67 only, and the kit
+       also has xp2, xp25 and xp75. Release 1.0's routed netlist held 3,208 instances of
+       ``A2O1A1O1Ixp25``, ``NAND4xp25``, ``NOR4xp25`` and ``NOR4xp75``, and the cell-list check,
+       which reads the same list, passed it.
+     - Every fractional drive goes, fillers aside, and the check also refuses a fractional drive by
+       its name (Cell list). The RTL was synthesized again on the corrected list and rebuilt
+       (route_8).
+     - Cell-list check, and its bad case with one ``NAND4xp25``
+   * - H2
+     - medium
+     - The timing models give each output only its latest clock-to-output. ``lookup_req_ready``
+       can change 228.5 ps earlier at SS, so a top that times hold from the models reads it that
+       much later than it can change.
+     - An early model beside the late one at each corner, with each output's earliest change
+       (integration notes, Timing views). No port changes.
+     - ``make own-views`` (early and late models against flat timing, and in a top), and its bad case
+       with a changed early arc
+   * - H3
+     - medium
+     - The ECO's hold passes at FF and TT see only their own corner, so a swap to a slower flavour
+       there is not checked against setup at SS.
+     - Each pass runs a functional SS session beside it that makes every swap and keeps it only if
+       the paths it moves still meet the setup margin (Timing closure).
+     - ECO logs (setup after each swap); sign-off setup at SS
+   * - H4
+     - low
+     - An unused macro output is a bare pin whose end-of-line keep-out reaches the free M4 tracks
+       beside it. route_6 and route_7 ended detailed routing with one such violation at the waiter
+       macro, mended only by a recorded route of that layout.
+     - The route stage obstructs the tracks beside every unused macro output (Timing closure). The
+       recorded repair stays as a checked fallback.
+     - Sign-off ``routing``; the route stage's violation count

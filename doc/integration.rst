@@ -92,12 +92,12 @@ with the rising edges of ``axi_clk`` on every other rising edge of ``clk``. Path
 clocks are timed inside the block as one ``clk`` period, with no synchronizer, so the skew between
 the two clocks at the block pins must stay within 20 ps. The block's constraints add those 20 ps to
 the uncertainty of every path between the clocks in both directions. Both trees inside the block
-are built to the same insertion delay. On the signed-off layout (run route_7, release 1.0) the mean
-arrival at the registers is 390.5 ps on ``clk`` and 384.0 ps on ``axi_clk`` at SS, 286.3 and
-283.9 ps at TT, and 228.5 and 224.9 ps at FF; the top balances its clock pins to these insertion
+are built to the same insertion delay. On the latest layout (run route_8, not signed off) the mean
+arrival at the registers is 391.7 ps on ``clk`` and 387.0 ps on ``axi_clk`` at SS, 289.3 and
+286.0 ps at TT, and 231.8 and 226.6 ps at FF; the top balances its clock pins to these insertion
 delays.
 
-Hold inside the block keeps +14.9 ps at SS, +13.7 ps at TT and +5.4 ps at FF in both modes (route_7).
+Hold inside the block keeps +26.8 ps at SS, +14.3 ps at TT and +5.2 ps at FF in both modes (route_8).
 This is the margin that the top has for the block's own paths. Flat timing at the top usually reads
 a few picoseconds worse than the block alone, so the top must recheck hold across the block's pins
 flat at FF. In ``scan_shift`` both clocks run at 100 MHz.
@@ -136,10 +136,11 @@ repeat the analysis. The block's limit is 2% static IR drop on each rail, measur
 and the drop in the top's own grid and bumps adds to it, so the top's budget must leave that 2% to
 the block.
 
-At full load we estimate about 21 mW in the macros and 30 mW in standard cells, 1.24 W/mm2. On
-run route_7 sign-off measured 50.12 mW on the workload, of which 44.68 mW are macros by their
-stated loads and Liberty, and a static drop of 1.12% on VDD and 0.91% on VSS with the bumps as the
-only sources. The idle standard-cell power was 13.9% of the workload's (0.642 of 4.633 mW, the
+On run route_8 sign-off measured 50.42 mW on the sustained workload at TT: 44.68 mW in the macros,
+by their stated loads and Liberty, and 5.74 mW in standard cells, of which 3.12 mW in the clock
+network and 1.47 mW leakage. Over the die of 40,362 um2 that is 1.25 W/mm2. The static drop with
+the bumps as the only sources was 1.12% on VDD (7.81 mV, at the sequential detector's macro) and
+0.91% on VSS. The idle standard-cell power was 12.9% of the workload's (0.640 of 4.944 mW, the
 project's own check, typical corner).
 
 

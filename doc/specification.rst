@@ -958,22 +958,29 @@ Three steps of our own follow the build.
   fifth iteration of route_4. Gates closer than 4 um to each other are set out on a square lattice
   of 4 um pitch around their mean, with the buffers each one drives (in route_5: 16 prefetch gates
   on a 4 x 4 lattice, 32 entry gates on 6 x 6 and 8 on 3 x 3).
-* Clock-pin slew. Sign-off limits clock-pin slew to 60 ps at the typical corner. Any driver whose
-  register clock pins see more than 50 ps at the slow corner on the placement estimate is sized up,
-  and where the largest buffer is not enough the slow pins move to a buffer of their own at their
-  centre. On these wire-bound nets typical slew is about 0.95 of slow slew, and sign-off read
-  0.87 to 1.15 times the estimate on route_4's clock pins.
+* Clock-path slew. The constraints limit the transition at every pin of the clock network to 60 ps
+  at every corner (``set_max_transition -clock_path``), so register and macro clock pins and the
+  inputs of the tree's own buffers and gates are all held to it. The step reads every pin of the
+  network at the slow corner on the placement estimate, with clock wires on M5, and works to 50 ps.
+  A buffer that drives a pin over 50 ps is sized up a step at a time, and so is a clock gate up to
+  ``ICGx5``. Where the driver is the largest already, the pins over 50 ps move in groups that lie
+  within 20 um of each other to new ``BUFx8`` buffers, at a group's centre when it lies within 40 um
+  of the driver and halfway along the wire when it is farther, so that a long wire of the upper
+  levels is cut in two. The new buffers are legalized, and every delay is found again, before the
+  next measure. On route_8 the first measure read 144.2 ps at the input of a tag macro's clock
+  buffer, on a net of the issue tree 146 um from its driver, and 44 nets over 50 ps. Five rounds
+  left none, with 24 drivers sized up and 72 buffers added.
 * Leaf balance. Leaves whose registers are clocked more than 8 ps ahead of the 90th percentile at
-  the slow corner get delay buffers (``BUFx4``, about 14 ps each, at most four), and the clock-pin
-  slew step runs again on them.
+  the slow corner get delay buffers (``BUFx4``, about 14 ps each, at most four), and the clock-path
+  slew step runs again on them (route_8: 13 drivers sized up and one buffer added).
 
 On the routed layout the ECO stage swaps the drivers of clock nets with a pin over 57 ps at SS to a
-faster flavour (see *Timing closure*). On route_6 and on the released route_7 it took the worst
-clock pin at SS to 54.3 ps on registers and 56.5 ps on macros. It cannot mend a leaf whose driver is
-far from its registers and already SLVT: on route_5 the ``port_line`` leaf, driven from 55 um away,
-stayed at 61.0 ps at SS. The inner pins of the tree (buffer and gate inputs) are not held to 60 ps,
-and read up to 144.0 ps at SS on route_7 (121.6 ps on route_6), worst at the buffer below the
-miss-table group gate.
+faster flavour (see *Timing closure*). The placement estimate that the clock stage works to reads
+short on the tree's upper levels. On route_8 ten clock nets read over 57 ps at SS on the extraction,
+up to 75.3 ps on ``clknet_0__36822_`` (a ``BUFx12f`` driving three buffers 23 to 35 um away), whose
+route runs a 46 um M4 trunk that changes track through M3 and M2 a dozen times. The ECO's swaps
+left three over 57 ps, at 72.9, 64.0 and 60.2 ps, so the 50 ps target of the clock stage is not
+enough there and the tree does not yet meet the 60 ps limit at every pin at SS.
 
 Last, the two trees are brought to the same mean register arrival at the slow corner, since every
 path between ``clk`` and ``axi_clk`` is timed in one ``clk`` period. ``clk`` reaches about 8,000
@@ -985,6 +992,12 @@ differ by less than 15 ps. In route_5 that took 12 buffers, about 270 ps at SS, 
 of buffers, so the two means stay within 8 ps at every corner. The paths between the clocks see that
 difference as skew, on top of the 20 ps pin skew that their uncertainty already carries. A shorter
 ``clk`` tree would need fewer levels of gating and is not planned.
+
+The chain costs 12 ``BUFx4`` cells (1.2 um2) and about 270 ps of cells on ``axi_clk`` alone, so on
+paths between the clocks its 5% derate, about 14 ps at SS, has no common part to cancel against.
+route_8's tree, built to the clock-path limit, reaches the ``clk`` registers in 403.6 ps at SS on
+the placement estimate against 121.7 ps for ``axi_clk``, so it still needs the chain, again of 12
+buffers.
 
 .. list-table::
    :header-rows: 1
@@ -1053,7 +1066,9 @@ The main pass reads the flow's constraints, which leave the test inputs free, an
 by case analysis. It works in four steps, each swap kept only if the figure that it is made for
 gains and the worst setup and hold in both modes get no worse:
 
-1. Slew. The driver of a pin over 304 ps (320 ps less 5%) goes faster.
+1. Slew. The driver of a pin over 304 ps (320 ps less 5%) goes faster. Here the worst hold may
+   lose up to 0.5 ps, which step 4 repairs, since on route_8 a swap that took a register's output
+   from 338.2 to 292.5 ps was refused for 0.017 ps of hold on another path.
 2. Setup. On each functional path under 5 ps the data cells, from the launching register on, go
    faster, by at least 0.1 ps a swap, until the endpoint meets 5 ps.
 3. Clock slew. The driver of each clock net with a pin over 57 ps at SS (60 ps less 5%) goes faster,
@@ -1075,8 +1090,12 @@ constraints at one corner, as sign-off times it: ``scan_shift`` and ``func`` at 
 ``scan_shift`` and ``func`` at SS. Each repairs hold on paths under 5 ps by taking the combinational
 cells of the data path to a slower flavour, and leaves registers and the clock tree alone, so that no
 clock arrival moves. A slower cell only gains hold at the other corners, but what it costs setup at
-SS is not guarded in the FF and TT passes, which see only their own corner; the functional mode at SS
-comes last and its log gives the worst setup that is left.
+SS is guarded. Each of these passes starts a second session beside itself, the functional mode at
+SS alone, which makes every swap that the pass proposes and keeps it only if each path through the
+cell, or through the drivers of its inputs, still meets the 5 ps setup margin there. The shift passes
+are guarded too, since a cell on a shift path can also serve a functional one. The main pass checks
+its hold swaps in the same way in its own session, and for a clock buffer also the paths of every
+register below it. Every check is logged with the setup that it read.
 
 Placement and routing are left alone because a detailed route after new cells were placed on the
 routed database reworked the whole die (route_5: 856 violations after the first pass for twelve new
@@ -1088,16 +1107,24 @@ the fastest flavour keeps its slew (see *Clock tree*). Of the 64 pins over 320 p
 all but one already read over 256 ps in the flow's estimate: timing repair had resized their drivers
 after slew repair, and no slew repair followed.
 
-The detailed router stops once it is clean, at the end of its own schedule or after 20 iterations
-(route_7 ran 18). Where it leaves a violation, the
-final stage mends it with a recorded route of the one net, applied only when the route stage's report
-names that violation, and then checks the repair's box with the router's own rule check, stopping if
-anything is left there. On route_6 and route_7 the router kept one end-of-line keep-out on M4 from
-its eighth iteration to its last: ``u_miss_table.u_waiter.read_data[37]`` left its pin on M4, dropped
-to M3, climbed again on M4 beside the unused pin ``read_data[40]`` and went up to M6, and that short
-M4 piece needed a patch for the minimum area whose end came 0.024 um beside the pin. The recorded
-route goes up from the pin's own M4 on M5 to the same M6 wire, and the M5 wire runs on below the
-via so that it lies beside ``read_data[36]``'s M5 rather than corner to corner with it.
+The detailed router stops once it is clean, at the end of its own schedule or after 20 iterations.
+On route_6 and route_7 it kept one end-of-line keep-out on M4 from its eighth iteration to its last,
+between ``u_miss_table.u_waiter.read_data[37]`` and the unused pin ``read_data[40]``. The waiter word
+uses 40 of the macro's 46 bits, and a macro pin is a 0.024 um square on M4. A used pin merges with
+its own wire, but an unused one stands alone, so its top and bottom edges are line ends too, and
+their keep-out (0.048 um ahead, 0.024 um to the side) reaches over the gap onto the free M4 tracks
+beside the pin. ``read_data[37]`` came back on M4 on such a track to go up to M6, and the patch for
+the minimum area of that short piece ended inside the keep-out. Horizontal M4 wires never have line
+ends facing up or down, so this keep-out exists only at unused pins, and the router did not find a
+way around it. The route stage therefore puts an M4 obstruction, one track wide, on the pin's own
+track and on the track on each side of every unused macro output, for the keep-out's reach (63 in
+all: the waiter's six unused outputs, the detectors' and the tags'). A cut-down route of the area
+around the waiter then cleared its violations one iteration earlier.
+
+Where the router still leaves a violation, the final stage can mend it with a recorded route of one
+net, applied only when the route stage's report names that violation, and then checks the repair's
+box with the router's own rule check, stopping if anything is left there. The one recorded route is
+route_7's ``read_data[37]``. The run record says whether a repair was applied.
 
 
 Protocol models
