@@ -49,8 +49,8 @@ clock-to-output. This run is ``make signoff`` in a clean clone of main with an e
      - 55
      - 49,708
      - 37 swaps; setup +37.8 ps, hold +5.2 ps; 6 slew pins and 3 clock nets left
-   * - sign-off, own checks
-     - 14, about 25
+   * - sign-off, own checks and views
+     - 14, 15
      - 
      - FAIL on signal slew; clock report FAIL
 
@@ -241,6 +241,13 @@ The register pins over 60 ps at SS are the leaf ``clknet_3_1__leaf__36826_`` (``
 miss-status table, driver 25 to 43 um away, already SLVT after the ECO); the tree pins are the
 inputs of the buffers below ``clknet_0__36822_`` and ``clock_slew_net_36554``.
 
+``make views`` built every view from this database, with the cell-list report and the new early
+models, and the views check passed:
+
+::
+
+    check_views: PASS (layout, sdc, spef, liberty agree; late Liberty within 0.9 ps at SS, 0.9 ps at TT, 0.9 ps at FF of flat timing, 40.5 ps, 29.2 ps, 23.2 ps with derates; early Liberty within 0.9 ps at SS, 0.9 ps at TT, 0.9 ps at FF, a top reading both within 0.9 ps, 0.9 ps, 0.9 ps; build/lowland_tpf/views)
+
 What failed or went unchecked
 -----------------------------
 
@@ -250,8 +257,9 @@ output net, up to 338.2 ps) and our clock report on three clock nets over 60 ps,
 ECO's slew step may cost 0.5 ps of worst hold). The second needs a change in the clock stage that
 was not made in this run: a lower target than 50 ps on the placement estimate, or an estimate
 closer to the routed wires of the upper levels, judged on a new clock tree and route. ``make
-views``, ``make own-views`` and ``make check-scripts`` were not run on route_8 in full before this
-record (the views check ran on route_7's database, see the integration notes). ``--record`` and
+check-scripts`` was not run as a whole on route_8; its new cases ran alone (the fractional-drive
+case on route_8's placed database, the weak inner buffer on its clock stage's database) and failed
+as they must, and the views' bad cases ran on route_7's views. ``--record`` and
 ``--release`` were not run, so no release 1.1 exists, and ``runs/signoff.csv`` still holds
 route_7's figures. The stale comment in ``flow/lowland_tpf/setup.tcl`` that says the five-input
 NAND and NOR stay on the approved list was left, because an edit there runs every stage again.
