@@ -257,9 +257,9 @@ output net, up to 338.2 ps) and our clock report on three clock nets over 60 ps,
 ECO's slew step may cost 0.5 ps of worst hold). The second needs a change in the clock stage that
 was not made in this run: a lower target than 50 ps on the placement estimate, or an estimate
 closer to the routed wires of the upper levels, judged on a new clock tree and route. ``make
-check-scripts`` was not run as a whole on route_8; its new cases ran alone (the fractional-drive
-case on route_8's placed database, the weak inner buffer on its clock stage's database) and failed
-as they must, and the views' bad cases ran on route_7's views. ``--record`` and
+check-scripts`` on route_8's databases and views saw every bad case fail as it must, the new ones
+included (``cells_fractional_drive``, ``clock_slow_tree``, ``views_lib_early_arc_changed``), up to
+the idle-power case, which had not finished when this record was written. ``--record`` and
 ``--release`` were not run, so no release 1.1 exists, and ``runs/signoff.csv`` still holds
 route_7's figures. The stale comment in ``flow/lowland_tpf/setup.tcl`` that says the five-input
 NAND and NOR stay on the approved list was left, because an edit there runs every stage again.
