@@ -17,7 +17,9 @@ set macro_lef [lmap master $macro_masters {string cat $kit_dir/lef/$master.lef}]
 
 # Synthesis
 # The five-input NAND and NOR come only at a fifth of unit drive. Placed apart from their loads they gave
-# 680 ps edges that repair left alone, so the flow does not use them. They stay on the approved list.
+# 680 ps edges that repair left alone, so the flow does not use them. The approved cell list now leaves them
+# out with every other fractional drive; the flow still marks them unused, which changes nothing while the
+# list leaves them out.
 set weak_cells {NAND5xp2_ASAP7_75t_* NOR5xp2_ASAP7_75t_*}
 set rtl_files [concat rtl/tpf_pkg.sv [lsort [lsearch -all -inline -not [glob rtl/*.sv] rtl/tpf_pkg.sv]]]
 set synth_period 1176
