@@ -527,8 +527,9 @@ reset values at an AXI reset, and ``STATUS`` and the counters follow the core re
      - RW
      - 2
      - [4:0] entries kept for demand misses while one is parked, 1 to 31. A write whose bits [4:0]
-       are 0 stores 1, and one whose bits [4:0] exceed ``MISS_ENTRIES`` is ignored (``OKAY``). Bits
-       above [4:0] are not checked, so a write of 32 stores 1.
+       are 0 stores 1. A write whose bits [5:0] exceed 31 is ignored (``OKAY``), as for
+       ``PAGE_SHIFT``. Release 1.1 and earlier checked only bits [4:0], so there a write of 32 to 63
+       stored its bits [4:0] (32 stored 1, 34 stored 2).
    * - 0x018
      - ``MISS_ENTRIES``
      - RO
