@@ -199,3 +199,62 @@ proc clock_route_slew_repair {label} {
   return [expr {$sized + $split}]
 }
 set clock_route_index 0
+
+# Mean register arrivals on the global route
+# The clock stage sets the mean register arrivals of clk and axi_clk within one delay buffer of each other
+# on the placement estimate. On the global route the deeper clk tree grows more, and the slew step's cuts
+# add a stage to some of its paths, so route_9 ended with the clk mean 47.0 ps after the axi_clk mean at
+# SS. The earlier clock gets delay buffers at its root, as in the clock stage, and each round ends with a
+# full global route before the next measure.
+set clock_route_balance_tolerance 15.0
+proc clock_route_balance {label} {
+  global build_dir clock_route_balance_tolerance
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_ps 24.0
+  set inserted 0
+  set previous ""
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -global_routing
+    sta::delays_invalid
+    set clk_mean [mean_clock_arrival clk slow]
+    set axi_clk_mean [mean_clock_arrival axi_clk slow]
+    set difference [expr {$clk_mean - $axi_clk_mean}]
+    puts "grt: clock means $label round $round at slow, clk [format %.1f $clk_mean] ps,\
+      axi_clk [format %.1f $axi_clk_mean] ps, difference [format %.1f $difference] ps"
+    if {abs($difference) < $clock_route_balance_tolerance} {
+      break
+    }
+
+    # A round's buffers are counted from the delay that the last round's gave
+    if {$previous ne ""} {
+      lassign $previous last_difference last_count
+      set gained [expr {abs($last_difference - $difference) / $last_count}]
+      if {$gained > 5.0} {
+        set buffer_ps $gained
+      }
+    }
+    set earlier [expr {$difference > 0 ? "axi_clk" : "clk"}]
+    set count [expr {max(1, int(abs($difference) / $buffer_ps + 0.5))}]
+    set previous [list $difference $count]
+    estimate_parasitics -placement
+    set port [$block findBTerm $earlier]
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {[$pin_box yMin] / double($dbu) - 3.0}]
+    for {set index 0} {$index < $count} {incr index} {
+      set port_net [$port getNet]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$port_net getName] -location [list $x $y] \
+        -buffer_name ${earlier}_route_delay_$::clock_route_index
+      incr ::clock_route_index
+      incr inserted
+    }
+    foreach iterm [clock_route_network_pins] {
+      [$iterm getNet] setSigType CLOCK
+    }
+    puts "grt: clock means $label round $round, $count delay buffers at the $earlier root"
+    detailed_placement
+    global_route -congestion_report_file $build_dir/reports/congestion_balance_${label}_$round.rpt
+  }
+  return $inserted
+}

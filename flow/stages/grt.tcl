@@ -24,6 +24,7 @@ puts "grt: global route, [flow_slack_summary]"
 # Clock-path slew on the global route (flow/lowland_tpf/clock_route.tcl), ahead of the repair, which
 # then times the registers on the mended tree
 clock_route_slew_repair first
+clock_route_balance first
 estimate_parasitics -global_routing
 puts "grt: after the clock-path slew step, [flow_slack_summary]"
 
@@ -49,11 +50,13 @@ global_route -congestion_report_file $build_dir/reports/congestion_final.rpt -ve
 estimate_parasitics -global_routing
 puts "grt: final global route, [flow_slack_summary]"
 
-# The final route can take a clock net off its course again, so the clock-path slew step runs on it too.
-# Where the step changed the tree, the timing is repaired once more and routed afresh, and the step reads
-# that route again, at most twice.
+# The final route can take a clock net off its course again, so the clock-path slew step and the balance
+# of the mean arrivals run on it too. Where either changed the tree, the timing is repaired once more and
+# routed afresh, and both read that route again, at most twice.
 for {set pass 1} {$pass <= 2} {incr pass} {
-  if {[clock_route_slew_repair final_$pass] == 0} {
+  set changed [clock_route_slew_repair final_$pass]
+  incr changed [clock_route_balance final_$pass]
+  if {$changed == 0} {
     break
   }
   global_route -start_incremental
@@ -67,6 +70,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   puts "grt: repair and global route after clock pass $pass, [flow_slack_summary]"
 }
 clock_route_measure final_check 0
+puts "grt: clock means at the end at slow, clk [format %.1f [mean_clock_arrival clk slow]] ps,\
+  axi_clk [format %.1f [mean_clock_arrival axi_clk slow]] ps"
 check_placement -verbose
 
 flow_save grt
