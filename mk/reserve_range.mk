@@ -7,7 +7,6 @@
 RESERVE_RANGE_DIR := build/reserve_range
 RESERVE_RANGE_SRC := $(RESERVE_RANGE_DIR)/src
 RESERVE_RANGE_PATCHES := rtl model bench
-RESERVE_RANGE_PLUSARGS := +test=reserve_range
 RESERVE_RANGE_SETTINGS := eco/reserve_range/settings.tcl
 RESERVE_RANGE_COPIED := $(sort $(shell find rtl model tb -type f))
 
@@ -25,8 +24,7 @@ define reserve_range_hash
 endef
 
 # Patched copy
-# A patch that is not written yet is left out and named in applied.txt. One that does not apply cleanly
-# fails the copy. The hash lists the patches present, so a new patch makes the copy again.
+# A patch that is missing or does not apply cleanly fails the copy.
 $(RESERVE_RANGE_DIR)/src.hash: FORCE
 	$(call reserve_range_hash,$(RESERVE_RANGE_COPIED) $(wildcard eco/reserve_range/*.patch) mk/reserve_range.mk)
 
@@ -44,9 +42,7 @@ $(RESERVE_RANGE_SRC)/applied.txt: $(RESERVE_RANGE_DIR)/src.hash
 	@for name in $(RESERVE_RANGE_PATCHES); do \
 	  file=eco/reserve_range/$$name.patch; \
 	  if [ ! -e $$file ]; then \
-	    echo "reserve_range: no $$file yet, left out"; \
-	    echo "$$name.patch missing" >> $(RESERVE_RANGE_SRC).new/applied.txt; \
-	    continue; \
+	    echo "reserve_range: no $$file"; exit 1; \
 	  fi; \
 	  echo "patch -p1 < $$file"; \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(RESERVE_RANGE_SRC).new < $$file || \
@@ -56,7 +52,7 @@ $(RESERVE_RANGE_SRC)/applied.txt: $(RESERVE_RANGE_DIR)/src.hash
 	mv $(RESERVE_RANGE_SRC).new $(RESERVE_RANGE_SRC)
 	@cat $@
 
-# Design description of the patched copy, with the ECO's own bench run
+# Design description of the patched copy
 $(RESERVE_RANGE_DIR)/design.json: design.json scripts/eco_design.py $(RESERVE_RANGE_SRC)/applied.txt
 	$(PYTHON_EXE) scripts/eco_design.py --design design.json --source $(RESERVE_RANGE_SRC) \
 	  $(addprefix --plusargs ,$(RESERVE_RANGE_PLUSARGS)) --out $@

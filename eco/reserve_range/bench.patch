@@ -1,12 +1,17 @@
-diff --git a/tb/tpf_tb.sv b/tb/tpf_tb.sv
-index 98729ba..a3709f7 100644
 --- a/tb/tpf_tb.sv
 +++ b/tb/tpf_tb.sv
-@@ -2230,6 +2230,107 @@ module tpf_tb;
+@@ -1952,6 +1952,7 @@
+       fail($sformatf("counter 0 reads %0d, expected %0d", value, model.count[COUNT_LOOKUPS]));
+     set_prefetch(1);
      check_counters();
++    reserve_range_checks();
    endtask
  
-+  // -----------------------------------------------------------------------------------------------
+   // -----------------------------------------------------------------------------------------------
+@@ -2231,6 +2232,112 @@
+   endtask
+ 
+   // -----------------------------------------------------------------------------------------------
 +  // PREFETCH_RESERVE range: a write above 31 is ignored, and the core keeps using the value held
 +
 +  localparam int RESERVE_FREE_ENTRIES = 5;
@@ -66,7 +71,7 @@ index 98729ba..a3709f7 100644
 +      fail($sformatf("STATUS %h: expected %0d entries in use and one park slot, the case did not happen", status,
 +                     miss_entries - RESERVE_FREE_ENTRIES));
 +    for (int k = 0; k < RESERVE_HINTS; k++)
-+      hint_lines(8 * round + k, hint_key, line_at(60 + round, 16 * k), 1);
++      hint_lines(16 + 8 * round + k, hint_key, line_at(60 + round, 16 * k), 1);
 +    clocks(150);
 +    probes = 0;
 +    for (int k = 0; k < RESERVE_HINTS; k++)
@@ -86,6 +91,11 @@ index 98729ba..a3709f7 100644
 +  // [4:0] of 0 store 1, and 1 to 31 are stored.
 +  task automatic test_reserve_range();
 +    start(8);
++    reserve_range_checks();
++  endtask
++
++  // Also the end of the axi run, since the bench's runs are counted
++  task automatic reserve_range_checks();
 +    reg_check(ADDRESS_RESERVE);
 +
 +    reserve_write(31, 31);
@@ -107,10 +117,11 @@ index 98729ba..a3709f7 100644
 +    check_counters();
 +  endtask
 +
-   // -----------------------------------------------------------------------------------------------
++  // -----------------------------------------------------------------------------------------------
    // After an idle period: lookup and hint in the same first cycle, and a reset with every group idle
  
-@@ -2345,6 +2446,7 @@ module tpf_tb;
+   task automatic test_idle();
+@@ -2345,6 +2452,7 @@
        "resets_axi": test_resets_axi();
        "axi": test_axi();
        "prefetch": test_prefetch();
