@@ -217,6 +217,78 @@ proc flow_repair_timing {setup_margin hold_margin} {
   unset_case_analysis $test_ports
 }
 
+# Mirroring
+# optimize_mirroring visits nets of equal length in memory order, which changes between runs, and its
+# greedy flips depend on that order, so a rebuild from one database could flip a few cells the other way.
+# The same flips about the y axis run here with ties broken by net id. Supply, special and nets of more
+# than 100 pins are left out, as there.
+proc flow_optimize_mirroring {} {
+  set mirror_boxes [dict create]
+  set mirror_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] > 100} {
+      continue
+    }
+    set box [$net getTermBBox]
+    dict set mirror_boxes $net [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend mirror_nets [list [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}] [$net getId] $net]
+  }
+
+  set mirror_candidates {}
+  set mirror_seen [dict create]
+  foreach entry [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $mirror_nets]] {
+    set net [lindex $entry 2]
+    lassign [dict get $mirror_boxes $net] x0 y0 x1 y1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isCore] || [$inst isFixed] || [dict exists $mirror_seen $inst]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$found && ($x == $x0 || $x == $x1 || $y == $y0 || $y == $y1)} {
+        lappend mirror_candidates $inst
+        dict set mirror_seen $inst 1
+      }
+    }
+  }
+
+  array set mirrored_orient {R0 MY MY R0 MX R180 R180 MX R90 MXR90 MXR90 R90 R270 MYR90 MYR90 R270}
+  set mirror_count 0
+  foreach inst $mirror_candidates {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $mirror_boxes $net]} {
+        lappend nets $net
+      }
+    }
+    set saved [dict create]
+    set length_before 0
+    foreach net $nets {
+      lassign [dict get $mirror_boxes $net] x0 y0 x1 y1
+      dict set saved $net [dict get $mirror_boxes $net]
+      incr length_before [expr {$x1 - $x0 + $y1 - $y0}]
+    }
+    set orient [$inst getOrient]
+    $inst setLocationOrient $mirrored_orient($orient)
+    set length_after 0
+    foreach net $nets {
+      set box [$net getTermBBox]
+      dict set mirror_boxes $net [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      incr length_after [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}]
+    }
+    if {$length_after > $length_before} {
+      $inst setLocationOrient $orient
+      dict for {net edges} $saved {
+        dict set mirror_boxes $net $edges
+      }
+    } else {
+      incr mirror_count
+    }
+  }
+  puts "mirroring: $mirror_count of [llength $mirror_candidates] candidates flipped"
+}
+
 # Worst setup and hold slack in the functional mode, for the stage logs
 proc flow_slack_summary {} {
   set test_ports [get_ports {scan_en test_mode}]

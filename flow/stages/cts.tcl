@@ -28,7 +28,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Detailed placement
 detailed_placement
-optimize_mirroring
+flow_optimize_mirroring
 check_placement -verbose
 global_connect
 

@@ -84,7 +84,7 @@ repair_design
 
 # Detailed placement
 detailed_placement
-optimize_mirroring
+flow_optimize_mirroring
 check_placement -verbose
 global_connect
 
