@@ -218,9 +218,7 @@ eco_step edit
 # Each new cell starts at the centre of the cells that share its nets, and the fill around that point
 # is removed. The detailed placer then legalises the new cells with every other cell locked, and the
 # gaps that are left get fill again.
-set fill_window_x [expr {round(1.0 * $dbu)}]
-set fill_window_y [expr {round(0.3 * $dbu)}]
-set removed {}
+set targets {}
 foreach inst $added {
   set xs {}
   set ys {}
@@ -244,20 +242,26 @@ foreach inst $added {
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
   dict set targets $inst [list $x $y]
-  foreach other [$block getInsts] {
-    if {[[$other getMaster] getName] ni $fill_cells} {
-      continue
-    }
-    set box [$other getBBox]
-    if {[$box xMax] > $x - $fill_window_x && [$box xMin] < $x + $fill_window_x
-        && [$box yMax] > $y - $fill_window_y && [$box yMin] < $y + $fill_window_y} {
-      lappend removed "[$other getName] [[$other getMaster] getName]"
-      odb::dbInst_destroy $other
+}
+
+# Fill within 1 um across and 0.3 um up and down of each target, the target's row and its neighbours
+set reach_x [expr {round(1.0 * $dbu)}]
+set reach_y [expr {round(0.3 * $dbu)}]
+set removed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $fill_cells} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach {cell target} $targets {
+    lassign $target x y
+    if {[$box xMax] > $x - $reach_x && [$box xMin] < $x + $reach_x && [$box yMax] > $y - $reach_y && [$box yMin] < $y + $reach_y} {
+      puts "reserve_range: fill removed [$inst getName] [[$inst getMaster] getName]"
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+      break
     }
   }
-}
-foreach item $removed {
-  puts "reserve_range: fill removed $item"
 }
 
 set statuses {}
