@@ -23,10 +23,13 @@ proc eco_step {name} {
 }
 
 # Base database
-# One corner's Liberty serves the logic simulation that checks the change; timing is read afterwards
-# from the extracted parasitics, one mode and corner a session.
-flow_read_liberty {slow} $clock_flavours
+# Timing is read afterwards from the extracted parasitics, one mode and corner a session. The
+# constraints are read here only to be written with the views, and with the final stage's three
+# corners, since they pick the port budgets' reference register when they are read.
+set ::clock_tree_built 1
+flow_read_liberty $clock_corners $clock_flavours
 read_db $eco_base
+read_sdc flow/sdc/lowland_tpf.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 puts "reserve_range: base $eco_base"
