@@ -1,13 +1,15 @@
 # Routing of the changed nets alone on a routed database
 #
 # Once any net of the database is routed, the detailed router takes its first iterations in
-# incremental mode, and each of its workers then sets up the whole routing window (grid graph, fixed
-# shape costs, rule checker) whenever any net has a wire there, whether or not it has a net to route;
-# it skips a window only when no regular net appears in it. The workers tile the whole die, so a
-# change of a few nets cost as much as a full route. Nets of a special net take no part in a worker's
-# net list, so every net that keeps its wire is made special while the router runs. Its wire is
-# detached, so that the router, which rewrites the wires of regular nets, leaves it alone, and inside
-# the region of the change its shapes are copied as special wires, which the router keeps clear of.
+# incremental mode, and each of its workers sets up its whole routing window (grid graph, fixed-shape
+# costs, rule checker) whenever any net has a wire there, whether or not it has a net to route; it skips
+# a window only when no regular net appears in it. The workers tile the die, so a change of a few nets
+# costs about as much as the first iterations of a full route, and the rule checker of each window
+# reports what it finds on the old wires too (601 markers on route_9 read back), which the later
+# iterations then repair by rerouting any net. Nets of a special net take no part in a worker's net
+# list, so every net that keeps its wire is made special while the router runs. Its wire is detached,
+# so that the router, which rewrites the wires of regular nets, leaves it alone, and inside the region
+# of the change its shapes are copied as special wires, which the router keeps clear of.
 
 # Shapes of a regular wire that touch a box, as a special wire of the same net
 proc eco_copy_as_special {net wire box} {
