@@ -3,13 +3,15 @@
 # own-checks runs every check on the design. check-scripts runs each check on a bad input from tests/cases
 # and passes only when every one of them fails for the reason that the case was written for.
 
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 CHECKS_FINAL_DB := build/lowland_tpf/$(LAYOUT)/lowland_tpf.odb
 CHECKS_PLACED_DB := build/lowland_tpf/place.odb
 CHECKS_CTS_DB := build/lowland_tpf/cts.odb
 CHECKS_DB ?= $(if $(wildcard $(CHECKS_FINAL_DB)),$(CHECKS_FINAL_DB),$(CHECKS_PLACED_DB))
 # Sign-off's parasitics of the final database, which the clock report reads when they are newer than it
-CHECKS_SPEF ?= $(shell test build/signoff/full/parasitics/SS.spef -nt $(CHECKS_FINAL_DB) 2>/dev/null && echo build/signoff/full/parasitics)
+CHECKS_SPEF ?= $(shell test $(SIGNOFF_RUN)/parasitics/SS.spef -nt $(CHECKS_FINAL_DB) 2>/dev/null && echo $(SIGNOFF_RUN)/parasitics)
+# The RTL and bench of the hand-off layout: the ECO's patched copy, or the frozen design's
+CHECKS_DESIGN ?= $(if $(filter reserve_range,$(LAYOUT)),build/reserve_range/design.json,design.json)
 CHECKS_LATEST_DB ?= $(firstword $(wildcard $(CHECKS_FINAL_DB) build/lowland_tpf/route.odb $(CHECKS_CTS_DB)) $(CHECKS_PLACED_DB))
 CHECKS_OPENROAD := openroad -no_splash -exit -threads 4
 CHECKS_NAMES := check_cells scan_shift_sim four_state_sim utilization idle_power clock_report
@@ -45,8 +47,10 @@ own-check_cells:
 own-scan_shift_sim:
 	$(call checks_run,scan_shift_sim,scripts/scan_shift_sim $(CHECKS_LATEST_DB) --work $(CHECKS_DIR)/scan_shift)
 
+own-four_state_sim own-idle_power: $(CHECKS_DESIGN)
+
 own-four_state_sim:
-	$(call checks_run,four_state_sim,scripts/four_state_sim --work $(CHECKS_DIR)/four_state)
+	$(call checks_run,four_state_sim,scripts/four_state_sim --design $(CHECKS_DESIGN) --work $(CHECKS_DIR)/four_state)
 
 # The floorplan check runs again on the same database, so that both read one layout
 own-utilization:
@@ -55,7 +59,7 @@ own-utilization:
 	$(call checks_run,utilization,UTILIZATION_DB=$(CHECKS_PLACED_DB) UTILIZATION_FLOORPLAN_LOG=$(CHECKS_DIR)/check_floorplan.log $(CHECKS_OPENROAD) scripts/utilization.tcl)
 
 own-idle_power:
-	$(call checks_run,idle_power,scripts/idle_power $(CHECKS_LATEST_DB) --work $(CHECKS_DIR)/idle_power)
+	$(call checks_run,idle_power,scripts/idle_power $(CHECKS_LATEST_DB) --design $(CHECKS_DESIGN) --work $(CHECKS_DIR)/idle_power)
 
 own-clock_report:
 	$(call checks_run,clock_report,scripts/clock_report $(CHECKS_LATEST_DB) $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) --work $(CHECKS_DIR)/clock_report)

@@ -4,15 +4,15 @@
 # bit 5 of the held write data, places the new cells with every other cell locked and routes their nets
 # alone. Like the flow's stages it runs again only when the content of one of its inputs changes.
 
-RESERVE_RANGE := build/reserve_range
+RESERVE_RANGE := $(BUILD)/reserve_range
 RESERVE_RANGE_BASE ?= $(BUILD)/eco/$(DESIGN).odb
 RESERVE_RANGE_TIMING := func/slow func/typical func/fast scan_shift/slow scan_shift/typical scan_shift/fast
 INPUTS_reserve_range := $(OPENROAD_INPUTS) $(RESERVE_RANGE_BASE) $(basename $(RESERVE_RANGE_BASE)).def \
   rtl/tpf_csr.sv flow/sdc/func.sdc flow/sdc/scan_shift.sdc $(sort $(wildcard eco/reserve_range/*))
 
-.PHONY: reserve-range reserve-range-cases
+.PHONY: eco-reserve-range check-scripts-reserve-range
 
-reserve-range: $(RESERVE_RANGE)/$(DESIGN).gds
+eco-reserve-range: $(RESERVE_RANGE)/$(DESIGN).gds
 
 $(RESERVE_RANGE)/reserve_range.hash: FORCE
 	$(hash_inputs)
@@ -52,7 +52,9 @@ $(RESERVE_RANGE)/$(DESIGN).gds: $(RESERVE_RANGE)/$(DESIGN).def
 	@tail -1 $(RESERVE_RANGE)/gds.log
 
 # Bad cases: a base cell moved by one site, and a short laid inside the route region
-reserve-range-cases: $(RESERVE_RANGE)/$(DESIGN).def
+check-scripts: check-scripts-reserve-range
+
+check-scripts-reserve-range: $(RESERVE_RANGE)/$(DESIGN).def
 	@mkdir -p $(CHECKS_CASES)
 	$(PYTHON_EXE) tests/cases/reserve_range_moved_cell.py $< $(CHECKS_CASES)/reserve_range_moved_cell.def
 	$(call checks_expect_fail,reserve_range_moved_cell,reserve_range_compare,prefetch_reserve,$(PYTHON_EXE) \

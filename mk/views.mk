@@ -7,7 +7,7 @@
 VIEWS_DB ?= $(BUILD)/$(LAYOUT)/$(DESIGN).odb
 VIEWS_GDS ?= $(BUILD)/$(LAYOUT)/$(DESIGN).gds
 VIEWS_DEF ?= $(BUILD)/$(LAYOUT)/$(DESIGN).def
-VIEWS_SPEF_DIR ?= build/signoff/full/parasitics
+VIEWS_SPEF_DIR ?= $(SIGNOFF_RUN)/parasitics
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_WORK ?= $(VIEWS_DIR)_work
 VIEWS_OPENROAD := openroad -no_splash -exit -threads 4

@@ -11,7 +11,7 @@ set eco_base build/lowland_tpf/eco/$design.odb
 if {[info exists ::env(RESERVE_RANGE_BASE)]} {
   set eco_base $::env(RESERVE_RANGE_BASE)
 }
-set eco_dir build/reserve_range
+set eco_dir $build_dir/reserve_range
 file mkdir $eco_dir
 
 # Step times
