@@ -30,7 +30,7 @@ ci: check ci-flow early
 
 # The whole sign-off: the base layout from a clean checkout with its ECO round, the reserve_range ECO on
 # it, the sign-off command on the ECO layout with its own configuration, then our own checks and views
-signoff: eco-reserve-range reserve-range-synth
+signoff: eco-reserve-range reserve-range-design reserve-range-synth
 	status=0; \
 	signoff run $(CONFIG) -j 8 --out $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) own-checks || status=1; \
