@@ -1017,11 +1017,16 @@ of buffers, so the two means stay within 8 ps at every corner. The paths between
 difference as skew, on top of the 20 ps pin skew that their uncertainty already carries. A shorter
 ``clk`` tree would need fewer levels of gating and is not planned.
 
-The global-route stage's clock-path slew step comes after this balance and does not redo it. On
-route_9 its buffers, among them one on the ``clk`` pin's own net, put the mean ``clk`` register
-arrival 47.0 ps after the ``axi_clk`` mean at SS (449.3 against 402.3 ps, our clock report on the
-hand-off database), 33.5 ps at TT and 28.3 ps at FF, where route_8 read 4.7 ps at SS. Sign-off times
-the paths between the clocks with these arrivals, in both directions.
+The global-route stage's clock-path slew step comes after this balance. On route_9, where the
+stage did not redo it, the mean ``clk`` register arrival ended 47.0 ps after the ``axi_clk`` mean at
+SS (449.3 against 402.3 ps, our clock report on the hand-off database), 33.5 ps at TT and 28.3 ps at
+FF, where route_8 read 4.7 ps at SS. The deeper ``clk`` tree grows more on the global route than on
+the placement estimate, and the step's cuts add a stage to some of its paths. So after each pass of
+the step the global-route stage measures both means at SS on its own parasitics and puts more
+``BUFx4`` at the earlier clock's pin, as many as the difference over about 24 ps asks for (counted
+again from what the last round gained), with a full global route after each round, until the means
+differ by less than 15 ps. On route_9's global-route database two buffers took the difference from
+48.1 ps to -2.5 ps.
 
 The chain costs 12 ``BUFx4`` cells (1.2 um2) and about 270 ps of cells on ``axi_clk`` alone, so on
 paths between the clocks its 5% derate, about 14 ps at SS, has no common part to cancel against.
@@ -1132,13 +1137,10 @@ are guarded too, since a cell on a shift path can also serve a functional one. T
 its hold swaps in the same way in its own session, and for a clock buffer also the paths of every
 register below it. Every check is logged with the setup that it read.
 
-Placement and routing are left alone because a detailed route after new cells were placed on the
-routed database reworked the whole die (route_5: 856 violations after the first pass for twelve new
-cells). OpenROAD's detailed router, by its source, runs its first three iterations over every routing
-window of the die once any net is routed, leaving routed nets in place but visiting every window; a
-probe on route_6's final database, with one net's wire removed, had not finished a tenth of the first
-iteration after 25 minutes on four threads. So the ECO cannot size a cell, add a buffer or move one, and a leaf whose driver is already
-the fastest flavour keeps its slew (see *Clock tree*). Of the 64 pins over 320 ps at SS in route_4,
+The ECO round leaves placement and routing alone, so it cannot size a cell, add a buffer or move
+one, and a leaf whose driver is already the fastest flavour keeps its slew (see *Clock tree*). A
+change that needs new cells is taken as a functional ECO (see *Functional ECO*), whose way of
+routing only the changed nets could serve the ECO round too but has not been tried there. Of the 64 pins over 320 ps at SS in route_4,
 all but one already read over 256 ps in the flow's estimate: timing repair had resized their drivers
 after slew repair, and no slew repair followed.
 
@@ -1161,6 +1163,65 @@ net, applied only when the route stage's report names that violation, and then c
 box with the router's own rule check, stopping if anything is left there. The one recorded route is
 route_7's ``read_data[37]``. The run record says whether a repair was applied.
 
+
+Functional ECO
+--------------
+
+A change of function after sign-off is taken on the signed-off layout, not by a new run of the
+flow. Release 1.2 is the first: a ``PREFETCH_RESERVE`` write whose bits [5:0] exceed 31 is ignored
+(see the interface document). The base is release 1.1's design, the frozen RTL taken through the
+whole flow and its ECO round, and it must be one that the checkout rebuilds exactly (see *Repeatable
+stages*). The change itself is kept out of the base's build:
+
+- ``eco/reserve_range/`` holds the RTL, reference-model and testbench changes as patches, which
+  ``make reserve-range-src`` applies in a fixed order to a copy under ``build/reserve_range/src``.
+  ``make reserve-range-design`` writes that copy's ``design.json`` and ``make reserve-range-synth``
+  synthesizes it with the flow's own script (for the equivalence check only).
+- ``eco/reserve_range/eco.tcl`` makes the gate-level change on the base's hand-off database
+  (``make eco-reserve-range``), and ``signoff/lowland_tpf_reserve_range.toml`` signs the result off.
+  That configuration includes the same locked limits, compares the ECO netlist with the
+  resynthesized patched RTL, and its ``[frozen]`` table starts from the base's hand-off database.
+
+The gate-level change is found by query, so that a rebuilt base with other instance and net numbers
+takes it too. The script finds the five ``u_csr.prefetch_reserve`` registers, the held write data
+bit ``u_csr.write_data[5]`` and the one net that every register's data cone shares and that depends
+on the write decode registers alone. On route_9 that net holds the registers (it is 0 on a write), so
+it is ORed with the data bit, which an inverter takes from the register's inverted output. A logic
+simulation of the cone, by case analysis, checks the polarity before and the result after the edit.
+The form that resynthesis gives (a NAND2 of the decode becomes a NAND3) was not used, because it
+removes a cell whose instance number changes with every rebuild and which ``[frozen]`` would then
+have to list.
+
+The two new cells are placed at the centre of the cells that share their nets, with every other
+cell locked, and the fill around them is taken out and put back. Only the four nets on their pins
+are routed. OpenROAD's detailed router works every routing window of the die in its first
+iterations once any net is routed, since a window is skipped only when no regular net appears in it,
+and on the routed database it also reports the rule-check markers that it finds on the old wires (601
+on route_9 read back), which its later iterations repair by rerouting nets nearby. Every other net
+is therefore made special while the router runs. Its wire is detached and its guides are set aside,
+and within 15 um of the changed pins its shapes are copied in as special wires, which the router keeps
+clear of. Afterwards the wires and guides are put back. The stored pin access points are cleared
+first, since the router crashed writing them back beside the new cells. A comparison of the two DEF
+files then checks that no base cell moved and that only nets on the new cells changed, and the
+router's rule check of the route region must find no marker that the base does not have.
+
+A later ECO follows the same pattern under ``eco/NAME/``: patches for the sources, a script that
+finds its objects by name and structure, a make target with content-hashed inputs, its own sign-off
+configuration with a ``[frozen]`` table and goals on the cells added, removed and moved and the nets
+rerouted, and a run record.
+
+Repeatable stages
+-----------------
+
+Every stage is meant to write the same database when run again from the same inputs at the flow's
+thread count, since the stage files are content-hashed and an ECO starts from one signed-off database.
+OpenROAD's ``optimize_mirroring`` broke this. It visits nets of equal length in the order of their
+memory addresses, which changes with the process's allocation history, and its greedy flips follow
+that order. The placement stage then flipped one flop otherwise in one run of four, the clock stage
+six cells in two runs of two, and the global-route stage's repair grew that into another layout:
+route_9, built on earlier stages' results, could not be rebuilt from its commit. The flow now makes
+the same flips itself (``flow_optimize_mirroring``) with ties broken by net id. The stage repeat
+tests are in the run records.
 
 Protocol models
 ---------------

@@ -148,3 +148,23 @@ after the clock stage. Area is the standard-cell area without taps, fill or macr
      - 0 (no recorded repair), drc passed
      - 7,322
      - 50,459
+   * - `repeat_1 <repeat_1.rst>`_
+     - stage repeat test: placement and clock stage from one database each, before and after the mirroring fix (0f09032); global route and ECO round from route_9's databases
+     - each stage run two or three times at 8 threads
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
+   * - `reserve_range_1 <reserve_range_1.rst>`_
+     - route_9's hand-off database with the reserve_range ECO (patched RTL, make eco-reserve-range at d8e6e76)
+     - sign-off of the ECO configuration: 29 passed, record failed (no row; trial not recorded); frozen and goals passed
+     - +27.9
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 router violations on 4 nets, drc passed
+     - 7,322
+     - 50,461
