@@ -203,9 +203,11 @@ runs are named by their ``+test`` argument, and protocol model runs by their ``m
      - Accepted. The chain scales with the corner like the ``clk`` tree, and the two means stay
        within 8 ps at SS, TT and FF in route_5 (Clock tree). The paths between the clocks carry the
        20 ps pin skew in their uncertainty besides. The clock-path slew step on the global route
-       comes after the balance and does not redo it: on route_9 the ``clk`` mean is 47.0 ps after
-       the ``axi_clk`` mean at SS (33.5 ps at TT, 28.3 ps at FF), which sign-off times on the
-       paths between the clocks. Open: no rebalance after that step.
+       comes after the balance: on route_9, where nothing rebalanced after it, the ``clk`` mean was
+       47.0 ps after the ``axi_clk`` mean at SS (33.5 ps at TT, 28.3 ps at FF). The global-route
+       stage now adds ``BUFx4`` at the earlier clock's pin after each pass of the step until the
+       means at SS on its parasitics differ by less than 15 ps (route_10's first pass: 47.6 ps to
+       -2.1 ps). Open: no sign-off figure of a layout built with it yet.
      - Clock report (difference of means at each corner); sign-off setup and hold across the
        crossing
    * - C5

@@ -19,11 +19,28 @@ checks on the same database all passed: 0 instances off the corrected list, SLVT
 shift back, no unknown control value after reset, utilization 52.3% starting, idle power 12.9% of
 the workload, the clock report at every pin of the clock network (56.2 ps worst, at a register clock
 pin at SS; 47.7 ps at the tree pins; limit 60 ps), and the hand-off views (late and early models
-within 0.6 ps of flat timing at SS, TT and FF). The run was the flow of commit f14991d in a clean
-clone of main whose build folder held route_8's results for synthesis, floorplan, placement and the
-clock stage, whose inputs are unchanged since route_8; every stage from global routing on ran. The
-sign-off run and our own checks ran as `make signoff` runs them, with `--record` added to the
-sign-off run and the own checks beside it.
+within 0.6 ps of flat timing at SS, TT and FF).
+
+route_9 cannot be rebuilt from its commit. Its build folder held route_8's results up to the clock
+stage, and a clean clone of b595098 built another layout from the same inputs (50,398 cells, setup
++17.3 ps at SS). OpenROAD's `optimize_mirroring` visits nets of equal length in memory-address
+order, so the placement and clock stages flipped a few cells otherwise from run to run, and the
+global-route stage's repair grew that into another layout (`runs/repeat_1.rst`). The flow now
+mirrors with its own pass, ties broken by net id (0f09032), and each stage that was run twice from
+one database since then wrote the same layout. The rebuilt base, route_10, is release 1.1's design
+built from an empty folder by this flow; it replaces route_9 as the base of 1.1's design once it is
+signed off. At this commit it is not finished, and no figure in this README comes from it.
+
+**Release 1.2 is in progress**: a `PREFETCH_RESERVE` write whose bits [5:0] exceed 31 is ignored
+(see the interface document), taken as a functional ECO on the base's signed-off layout
+(specification, Functional ECO). The change to the RTL, model and bench is kept in
+`eco/reserve_range/` as patches that make applies to a copy, so the base still builds from the
+frozen RTL. The ECO stage adds two cells and routes only the four nets it touches. Its trial on
+route_9's hand-off database (`runs/reserve_range_1.rst`) took 4 min 50 s on 8 threads, and
+`signoff run signoff/lowland_tpf_reserve_range.toml` passed 29 checks on it, `frozen` and the ECO's
+goals among them, with every timing figure equal to route_9's; it failed only `record`, since the
+trial has no row in `runs/signoff.csv`. The bench's new checks failed on the frozen RTL (14 errors)
+and pass on the patched one.
 
 Release 1.0 (commit 4712d60, layout route_7) is superseded, because its routed netlist holds 3,208
 instances of fractional drives (`A2O1A1O1Ixp25`, `NAND4xp25`, `NOR4xp25`, `NOR4xp75`), 6.5% of its
@@ -45,16 +62,24 @@ estimate's on the clock network, and an ECO slew step that may cost up to 0.5 ps
 
 Still open, each listed in `signoff/pending` with its reason:
 
+- Release 1.2: the base route_10 is not built to the end, so neither the base nor the ECO on it is
+  signed off, and the ECO's sign-off has no `record` row yet; the `PREFETCH_RESERVE` range stays a
+  weakness of the base until then.
 - Bench: three mutant survivors argued by reading the RTL, and the bench's known weaknesses (fill
   timing behind a late slot, parked re-entry edges, probe admission, outcomes under outstanding
-  prefetches, the sequential skip rate, the PREFETCH_RESERVE range, ports in the first reset cycle).
-- Flow: detailed routing takes about three hours on 8 threads (route_9: 169 minutes); the ECO stage
-  swaps threshold flavours only and cannot add, size or move a cell; the clock stage is not exactly
-  reproducible from an empty build; each full global route of the clock-path slew step moves other
-  clock nets too, so the step can end with pins over its 48 ps target (route_9: 8 pins on 3 nets,
-  up to 54.3 ps, at its last measure); the flow stages' port budgets count from a register picked
-  before parasitics; a stale comment in `flow/lowland_tpf/setup.tcl` still says that the five-input
-  NAND and NOR stay on the approved list (the list script removes them).
+  prefetches, the sequential skip rate, ports in the first reset cycle).
+- Flow: detailed routing takes about three hours on 8 threads (route_9: 169 minutes) and
+  more than 24 GB of memory (the kernel stopped a trial route at 24.8 GB when a probe beside it
+  took 35 GB); the ECO round swaps threshold flavours only; each full global route of the
+  clock-path slew step moves other clock nets too, so the step can end with pins over its 48 ps
+  target (route_9: 8 pins on 3 nets, up to 54.3 ps, at its last measure); the flow stages' port
+  budgets count from a register picked before parasitics; the balance of the `clk` and `axi_clk`
+  means on the global route has no sign-off figure yet; the route and final stages were not run twice
+  since the mirroring fix.
+- Functional ECO: the database keeps pin access points only for the changed nets; the router's rule
+  check of a routed database read back finds markers (601 on route_9) that the route stage did not
+  report, and the ECO requires only that its region gains none; two branches of the script (a clock
+  gate, a load enable) never ran.
 - Hand-off: the early models shift each output's transition tables by the flat slew difference, and
   the views check compares delays and checks, not those tables; the top must time the block with
   propagated clocks; the SRAM views are typical only, with a 10% derate.
@@ -125,18 +150,23 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/lowland_tpf.toml --only lock,design,bench,mutants,coverage`, the flow through
-placement with its checks and the floorplan check, and `signoff run --early` on the placed
-database. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
+It runs `signoff run signoff/lowland_tpf_reserve_range.toml --only lock,design,bench,mutants,coverage`
+on the patched sources, `signoff run signoff/lowland_tpf.toml --only lock,design,bench` on the frozen
+ones, the flow through placement with its checks and the floorplan check, and `signoff run --early`
+on the placed database. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make final` (fill, GDS, extraction and picture), `make eco` (the ECO round on the routed database),
 `make views` (hand-off views with the cell-list report), `make pin-map` (the pin map in `doc/`
 from the abstract), `make own-checks` (our own checks on the hand-off database),
 `make check-scripts` (each own check on its bad input in `tests/cases`), and `make model` (the Murphi
 protocol models).
 
-`make signoff` builds the layout from a clean checkout, runs the ECO round on it, runs the whole
-`signoff run signoff/lowland_tpf.toml` on the result (the hand-off layout, `eco`), and then our own
-checks and the views, and fails if any of them fails. The route stage obstructs the M4 tracks
+`make signoff` builds the base layout from a clean checkout and runs the ECO round on it (`make
+eco`), applies the reserve_range ECO (`make eco-reserve-range`, with `make reserve-range-design` and
+`make reserve-range-synth` for the patched sources), runs the whole `signoff run
+signoff/lowland_tpf_reserve_range.toml` on the ECO layout, and then our own checks and the views on
+it, and fails if any of them fails. `make signoff-base` signs the base off alone as release 1.1 was:
+`signoff run signoff/lowland_tpf.toml -D layout=eco` and our own checks on the base's hand-off
+database, with its views in `build/lowland_tpf/views_base`. The route stage obstructs the M4 tracks
 beside unused macro outputs, and the final stage can mend a router leftover with a recorded route
 (`flow/lowland_tpf/route_repair.tcl`), applied only where the router's report names its violation
 and checked by the router's rule check on its box. The global-route stage holds every pin of the
