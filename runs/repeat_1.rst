@@ -61,10 +61,12 @@ the tool's DEF byte for byte. It takes 5 to 6 s a stage.
    * - Global route (flow at db62279)
      - 2 (route_9 and a repeat)
      - DEF and guides byte-identical
+   * - Final stage (flow at db62279, route_9's routed database)
+     - 2 (route_9 and a repeat)
+     - DEF byte-identical, SPEF identical but for its date line, the stage's figures the same
    * - ECO round (flow at db62279, route_9's final database)
      - 3 (route_9 and two repeats side by side)
      - DEF and netlist byte-identical, every pass's log the same
 
-The route stage was not run twice here. route_7's route stage had repeated route_6's ten iterations
-exactly, and the final stage changes the routing only by a recorded route where the route stage's
-report names a violation.
+The route stage was not run twice here, since a run takes about three hours and 24 GB. route_7's
+route stage had repeated route_6's ten iterations exactly.

@@ -74,8 +74,8 @@ Still open, each listed in `signoff/pending` with its reason:
   clock-path slew step moves other clock nets too, so the step can end with pins over its 48 ps
   target (route_9: 8 pins on 3 nets, up to 54.3 ps, at its last measure); the flow stages' port
   budgets count from a register picked before parasitics; the balance of the `clk` and `axi_clk`
-  means on the global route has no sign-off figure yet; the route and final stages were not run twice
-  since the mirroring fix.
+  means on the global route has no sign-off figure yet; the route stage was not run twice since the
+  mirroring fix.
 - Functional ECO: the database keeps pin access points only for the changed nets; the router's rule
   check of a routed database read back finds markers (601 on route_9) that the route stage did not
   report, and the ECO requires only that its region gains none; two branches of the script (a clock
