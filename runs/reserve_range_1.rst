@@ -124,6 +124,14 @@ release's figures must come from the rebuilt base.
 Through the new gate the worst setup slack is 1,831 ps at SS and the worst hold slack 65.3 ps at FF,
 so no timing repair ran.
 
+Our own checks (``make own-checks`` on the ECO database, with the sign-off run's parasitics) passed:
+0 instances off the approved list and SLVT 0.2% of 50,461 cells, all 8 chains shift back, no unknown
+control value after reset on the patched RTL, idle power 12.9% of the workload, the clock report at
+56.2 ps worst at a register clock pin and 47.7 ps at the tree pins at SS (limit 60 ps), and the
+views (late and early models within 0.6 ps of flat timing at SS, TT and FF). The utilization check
+first failed because the trial's build folder had no ``synth.v``. With route_9's copied in it passed
+alone (52.3% starting, 52.8% placed).
+
 Not checked
 -----------
 
