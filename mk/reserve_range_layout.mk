@@ -51,7 +51,8 @@ $(RESERVE_RANGE)/$(DESIGN).gds: $(RESERVE_RANGE)/$(DESIGN).def
 	@mv $(RESERVE_RANGE)/$(DESIGN).new.gds $@
 	@tail -1 $(RESERVE_RANGE)/gds.log
 	$(PYTHON_EXE) eco/reserve_range/picture.py $< $(RESERVE_RANGE)/$(DESIGN).lefs $(RESERVE_RANGE)/route_region.txt \
-	  $(BUILD)/reserve_range.png 2>&1 | grep "^picture:"
+	  $(BUILD)/reserve_range.png > $(RESERVE_RANGE)/picture.log 2>&1 || { tail -5 $(RESERVE_RANGE)/picture.log; exit 1; }
+	@grep "^picture:" $(RESERVE_RANGE)/picture.log
 
 # Bad cases: a base cell moved by one site, and a short laid inside the route region
 check-scripts: check-scripts-reserve-range
