@@ -1140,9 +1140,9 @@ register below it. Every check is logged with the setup that it read.
 The ECO round leaves placement and routing alone, so it cannot size a cell, add a buffer or move
 one, and a leaf whose driver is already the fastest flavour keeps its slew (see *Clock tree*). A
 change that needs new cells is taken as a functional ECO (see *Functional ECO*), whose way of
-routing only the changed nets could serve the ECO round too but has not been tried there. Of the 64 pins over 320 ps at SS in route_4,
-all but one already read over 256 ps in the flow's estimate: timing repair had resized their drivers
-after slew repair, and no slew repair followed.
+routing only the changed nets could serve the ECO round too but has not been tried there. Of the
+64 pins over 320 ps at SS in route_4, all but one already read over 256 ps in the flow's estimate:
+timing repair had resized their drivers after slew repair, and no slew repair followed.
 
 The detailed router stops once it is clean, at the end of its own schedule or after 20 iterations.
 On route_6 and route_7 it kept one end-of-line keep-out on M4 from its eighth iteration to its last,
