@@ -168,3 +168,13 @@ after the clock stage. Area is the standard-cell area without taps, fill or macr
      - 0 router violations on 4 nets, drc passed
      - 7,322
      - 50,461
+   * - `route_10 <route_10.rst>`_
+     - c5a5eaf (frozen), empty build folder, clean clone at 0f09032 (mirroring fix, mean balance on the global route)
+     - final stage; ECO round and sign-off not run at this record
+     - +30.6 (final stage's extraction)
+     - 0
+     - not read
+     - 0
+     - 0 router violations (7 iterations, 140 min), no recorded repair
+     - not read
+     - 50,549

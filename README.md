@@ -29,7 +29,9 @@ global-route stage's repair grew that into another layout (`runs/repeat_1.rst`).
 mirrors with its own pass, ties broken by net id (0f09032), and each stage that was run twice from
 one database since then wrote the same layout. The rebuilt base, route_10, is release 1.1's design
 built from an empty folder by this flow; it replaces route_9 as the base of 1.1's design once it is
-signed off. At this commit it is not finished, and no figure in this README comes from it.
+signed off. At this commit its route and final stage have run (`runs/route_10.rst`: 0 router
+violations after seven iterations in 140 minutes, +30.6 ps setup on the final stage's extraction),
+but not its ECO round or sign-off, and no figure in the tables comes from it.
 
 **Release 1.2 is in progress**: a `PREFETCH_RESERVE` write whose bits [5:0] exceed 31 is ignored
 (see the interface document), taken as a functional ECO on the base's signed-off layout
@@ -68,8 +70,8 @@ Still open, each listed in `signoff/pending` with its reason:
 - Bench: three mutant survivors argued by reading the RTL, and the bench's known weaknesses (fill
   timing behind a late slot, parked re-entry edges, probe admission, outcomes under outstanding
   prefetches, the sequential skip rate, ports in the first reset cycle).
-- Flow: detailed routing takes about three hours on 8 threads (route_9: 169 minutes) and
-  more than 24 GB of memory (the kernel stopped a trial route at 24.8 GB when a probe beside it
+- Flow: detailed routing takes two to three hours on 8 threads (route_9: 169 minutes, route_10:
+  140) and up to 28 GB of memory (the kernel stopped a trial route at 24.8 GB when a probe beside it
   took 35 GB); the ECO round swaps threshold flavours only; each full global route of the
   clock-path slew step moves other clock nets too, so the step can end with pins over its 48 ps
   target (route_9: 8 pins on 3 nets, up to 54.3 ps, at its last measure); the flow stages' port
