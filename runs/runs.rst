@@ -170,11 +170,11 @@ after the clock stage. Area is the standard-cell area without taps, fill or macr
      - 50,461
    * - `route_10 <route_10.rst>`_
      - c5a5eaf (frozen), empty build folder, clean clone at 0f09032 (mirroring fix, mean balance on the global route)
-     - final stage; ECO round and sign-off not run at this record
-     - +30.6 (final stage's extraction)
+     - sign-off (--record), PASS; own checks and views pass; base of release 1.2, replaces route_9 as 1.1's layout
+     - +30.6
      - 0
-     - not read
+     - +5.0 (FF)
      - 0
-     - 0 router violations (7 iterations, 140 min), no recorded repair
-     - not read
+     - 0 (7 iterations, 142 min, no recorded repair), drc passed
+     - 7,329
      - 50,549
