@@ -207,7 +207,11 @@ runs are named by their ``+test`` argument, and protocol model runs by their ``m
        47.0 ps after the ``axi_clk`` mean at SS (33.5 ps at TT, 28.3 ps at FF). The global-route
        stage now adds ``BUFx4`` at the earlier clock's pin after each pass of the step until the
        means at SS on its parasitics differ by less than 15 ps (route_10's first pass: 47.6 ps to
-       -2.1 ps). Open: no sign-off figure of a layout built with it yet.
+       -2.1 ps). On route_10's hand-off database the clock report reads the ``clk`` mean 4.4 ps
+       before the ``axi_clk`` mean at SS, 4.8 ps at TT and 2.2 ps at FF, and sign-off passes the
+       crossing. The cost is hold on the paths from the ``clk`` counters into ``axi_clk``
+       registers, which the earlier ``axi_clk`` had covered: the ECO round repaired 46 of them with
+       flavour swaps, and the worst hold at FF ends at +5.0 ps on one.
      - Clock report (difference of means at each corner); sign-off setup and hold across the
        crossing
    * - C5
@@ -226,7 +230,9 @@ runs are named by their ``+test`` argument, and protocol model runs by their ``m
        the final global route. On route_9 the step left 8 pins on 3 nets over 48 ps at its last
        measure (54.3 ps), and after routing and the ECO the clock report read every pin of the
        network within 47.7 ps at SS at the tree pins and 56.2 ps at register clock pins, 50.4 ps
-       at TT (sign-off: 50.4 ps at TT).
+       at TT (sign-off: 50.4 ps at TT). On route_10 the step's last measure found no pin over
+       48 ps (46.1 ps), and the clock report read 48.8 ps at the tree pins and 47.3 ps at register
+       clock pins at SS, 41.0 ps at TT (sign-off: 41.0 ps at TT).
      - Clock report (every pin of the network, fails over 60 ps at any corner and mode); sign-off
        ``electrical`` (the constraints' clock-path limit)
    * - H1

@@ -92,13 +92,13 @@ with the rising edges of ``axi_clk`` on every other rising edge of ``clk``. Path
 clocks are timed inside the block as one ``clk`` period, with no synchronizer, so the skew between
 the two clocks at the block pins must stay within 20 ps. The block's constraints add those 20 ps to
 the uncertainty of every path between the clocks in both directions. Both trees inside the block
-are built to the same insertion delay by the clock stage. On the signed-off layout (run route_9) the
-mean arrival at the registers is 449.3 ps on ``clk`` and 402.3 ps on ``axi_clk`` at SS, 331.6 and
-298.2 ps at TT, and 265.0 and 236.7 ps at FF: the clock-path slew step on the global route added
-buffers to ``clk``'s tree after that balance, and the block's sign-off times the paths between the
-clocks with these arrivals. The top balances its clock pins to these insertion delays.
+are built to the same insertion delay by the clock stage, and balanced again on the global route.
+On the signed-off layout of release 1.2 (run route_10 with the reserve_range ECO) the mean arrival
+at the registers is 448.1 ps on ``clk`` and 452.6 ps on ``axi_clk`` at SS, 330.8 and 335.6 ps at
+TT, and 264.3 and 266.5 ps at FF, and the block's sign-off times the paths between the clocks with
+these arrivals. The top balances its clock pins to these insertion delays.
 
-Hold inside the block keeps +28.1 ps at SS, +17.1 ps at TT and +5.4 ps at FF in both modes (route_9).
+Hold inside the block keeps +25.6 ps at SS, +15.3 ps at TT and +5.0 ps at FF in both modes (release 1.2).
 This is the margin that the top has for the block's own paths. Flat timing at the top usually reads
 a few picoseconds worse than the block alone, so the top must recheck hold across the block's pins
 flat at FF. In ``scan_shift`` both clocks run at 100 MHz.
@@ -137,12 +137,13 @@ repeat the analysis. The block's limit is 2% static IR drop on each rail, measur
 and the drop in the top's own grid and bumps adds to it, so the top's budget must leave that 2% to
 the block.
 
-On run route_9 sign-off measured 50.47 mW on the sustained workload at TT: 44.68 mW in the macros,
-by their stated loads and Liberty, and 5.79 mW in standard cells, of which 3.16 mW in the clock
-network and 1.46 mW leakage. Over the die of 40,362 um2 that is 1.25 W/mm2. The static drop with
-the bumps as the only sources was 1.12% on VDD (7.81 mV, at the sequential detector's macro) and
-0.91% on VSS. The idle standard-cell power was 12.9% of the workload's (0.645 of 4.983 mW, the
-project's own check, typical corner).
+On release 1.2's layout sign-off measured 50.49 mW on the sustained workload at TT: 44.68 mW in the
+macros, by their stated loads and Liberty, and 5.81 mW in standard cells (sign-off's power table, by
+instance), of which 3.18 mW in the clock network. Leakage is 1.47 mW, all but 0.05 mW of it in the
+macros. Over the die of 40,362 um2 that is 1.25 W/mm2. The static drop with the bumps as the only
+sources was 1.12% on VDD (7.81 mV, at the sequential detector's macro) and 0.91% on VSS. The idle
+standard-cell power was 13.0% of the workload's (0.653 of 5.008 mW, the project's own check, typical
+corner).
 
 
 Hand-off
@@ -150,6 +151,8 @@ Hand-off
 
 ``make views`` writes the hand-off views of the signed-off layout into ``build/lowland_tpf/views``,
 and ``make own-views`` checks them against each other, against the layout and against flat timing.
+For release 1.2 that layout is the reserve_range ECO's database on route_10; the base's own views
+(``make signoff-base``) go to ``build/lowland_tpf/views_base``.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +185,7 @@ and ``make own-views`` checks them against each other, against the layout and ag
        the clock pin of a register near the mean arrival, so they time the block's own netlist.
 
 The timing models carry no on-chip variation. The block's flat timing with its 5% derates reads up
-to 41.0 ps worse than the SS model (29.7 ps at TT, 23.2 ps at FF) on route_9, against 0.6 ps without
+to 42.9 ps worse than the SS model (30.8 ps at TT, 24.0 ps at FF) on release 1.2, against 0.7 ps without
 them, so the top applies its own derates to the models.
 
 Each corner has a late model for setup and an early model for hold. The top reads the late model of
@@ -201,7 +204,7 @@ at the latest at SS, 228.5 ps apart (157.6 ps at TT, 116.0 ps at FF). The next w
 ideal clocks OpenSTA moves every figure of the models by the block's insertion delay, which it takes
 from the clock tree path arcs of ``clk`` and ``axi_clk``. ``make own-views`` compares both models of
 every corner with the block's flat timing without derates, and times them in a top as above. On
-route_9 both agree with flat timing within 0.6 ps at every corner. The models time ``rst_n`` and
+release 1.2's layout both agree with flat timing within 0.7 ps at every corner. The models time ``rst_n`` and
 ``axi_rst_n`` as setup to ``clk`` and ``axi_clk``, but both are asynchronous as described under
 Resets.
 

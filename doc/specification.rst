@@ -1026,7 +1026,11 @@ the step the global-route stage measures both means at SS on its own parasitics 
 ``BUFx4`` at the earlier clock's pin, as many as the difference over about 24 ps asks for (counted
 again from what the last round gained), with a full global route after each round, until the means
 differ by less than 15 ps. On route_9's global-route database two buffers took the difference from
-48.1 ps to -2.5 ps.
+48.1 ps to -2.5 ps. On route_10, built with it, two buffers took it from 47.6 ps to -2.1 ps, and the
+clock report on the hand-off database reads -4.4, -4.8 and -2.2 ps at SS, TT and FF. With
+``axi_clk`` no longer early, the paths from the ``clk`` counters into ``axi_clk`` registers of
+``u_csr`` lose the hold margin that the early capture gave them, and the ECO round repairs them
+(route_10: 46 flavour swaps).
 
 The chain costs 12 ``BUFx4`` cells (1.2 um2) and about 270 ps of cells on ``axi_clk`` alone, so on
 paths between the clocks its 5% derate, about 14 ps at SS, has no common part to cancel against.
@@ -1185,7 +1189,7 @@ stages*). The change itself is kept out of the base's build:
 The gate-level change is found by query, so that a rebuilt base with other instance and net numbers
 takes it too. The script finds the five ``u_csr.prefetch_reserve`` registers, the held write data
 bit ``u_csr.write_data[5]`` and the one net that every register's data cone shares and that depends
-on the write decode registers alone. On route_9 that net holds the registers (it is 0 on a write), so
+on the write decode registers alone. On route_9 and route_10 that net holds the registers (it is 0 on a write), so
 it is ORed with the data bit, which an inverter takes from the register's inverted output. A logic
 simulation of the cone, by case analysis, checks the polarity before and the result after the edit.
 The form that resynthesis gives (a NAND2 of the decode becomes a NAND3) was not used, because it

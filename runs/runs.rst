@@ -178,3 +178,13 @@ after the clock stage. Area is the standard-cell area without taps, fill or macr
      - 0 (7 iterations, 142 min, no recorded repair), drc passed
      - 7,329
      - 50,549
+   * - `reserve_range_2 <reserve_range_2.rst>`_
+     - route_10's hand-off database with the reserve_range ECO (patched RTL, make eco-reserve-range at ac22ff8); release 1.2
+     - sign-off of the ECO configuration (--record), PASS, 29 passed, frozen and goals among them; own checks and views pass
+     - +30.6
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router violations on 4 nets, drc passed
+     - 7,329
+     - 50,551

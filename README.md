@@ -7,42 +7,49 @@ per-queue sequential and stride detectors, and merges demand misses into fetches
 block is one flat level, `lowland_tpf`, on ASAP7 with the approved cell list at 850 MHz, with 11
 SRAM macros.
 
-<img src="runs/route_9.png" alt="Routed layout, run route_9" width="480">
+<img src="runs/route_10.png" alt="Routed layout, run route_10" width="480">
 
 ## Status
 
-**Release 1.1 is commit ca97dec**, layout route_9 (`runs/route_9.rst`). The block is signed off:
-`signoff run signoff/lowland_tpf.toml --record` on route_9's ECO database read SIGNOFF PASS, 28
-checks passed, in both modes at SS, TT and FF, and wrote `runs/signoff.csv`; `signoff run
-signoff/lowland_tpf.toml --release` in a clean clone of ca97dec passed with nothing open. Our own
-checks on the same database all passed: 0 instances off the corrected list, SLVT 0.2%, all 8 chains
-shift back, no unknown control value after reset, utilization 52.3% starting, idle power 12.9% of
-the workload, the clock report at every pin of the clock network (56.2 ps worst, at a register clock
-pin at SS; 47.7 ps at the tree pins; limit 60 ps), and the hand-off views (late and early models
-within 0.6 ps of flat timing at SS, TT and FF).
+**Release 1.2**: layout route_10 with the reserve_range ECO (`runs/reserve_range_2.rst`). A
+`PREFETCH_RESERVE` write whose bits [5:0] exceed 31 is now ignored and answered `OKAY` (see the
+interface document); release 1.1 stored its bits [4:0], so a write of 32 stored 1. The change is a
+functional ECO on the base's signed-off layout (specification, Functional ECO): two cells added
+(`INVx1_ASAP7_75t_R`, `OR2x2_ASAP7_75t_R`), none removed, resized or moved, four nets rerouted by
+the router with every other net held, 6 min 37 s from the base's database to GDS and extraction on 8
+threads. `signoff run signoff/lowland_tpf_reserve_range.toml --record` on the ECO database read
+SIGNOFF PASS, 29 checks passed, in both modes at SS, TT and FF, `frozen` (ports, pins, pin order,
+outline, placement and clock tree unchanged) and the ECO's goals among them, with equivalence proved
+against the resynthesized patched RTL. Our own checks and the views check passed on the same
+database. The bench's new checks failed on the frozen RTL (14 errors) and pass on the patched one.
 
-route_9 cannot be rebuilt from its commit. Its build folder held route_8's results up to the clock
-stage, and a clean clone of b595098 built another layout from the same inputs (50,398 cells, setup
-+17.3 ps at SS). OpenROAD's `optimize_mirroring` visits nets of equal length in memory-address
-order, so the placement and clock stages flipped a few cells otherwise from run to run, and the
-global-route stage's repair grew that into another layout (`runs/repeat_1.rst`). The flow now
-mirrors with its own pass, ties broken by net id (0f09032), and each stage that was run twice from
-one database since then wrote the same layout. The rebuilt base, route_10, is release 1.1's design
-built from an empty folder by this flow; it replaces route_9 as the base of 1.1's design once it is
-signed off. At this commit its route and final stage have run (`runs/route_10.rst`: 0 router
-violations after seven iterations in 140 minutes, +30.6 ps setup on the final stage's extraction),
-but not its ECO round or sign-off, and no figure in the tables comes from it.
+The base, route_10 (`runs/route_10.rst`), is release 1.1's design, the frozen RTL, built by `make
+eco` from an empty build folder in a clean clone at 0f09032. `signoff run signoff/lowland_tpf.toml
+-D layout=eco --record` on its hand-off database read SIGNOFF PASS, 28 checks passed, and our own
+checks and the views check passed. It replaces route_9 as the layout of 1.1's design: route_9
+(release 1.1, commit ca97dec) was built on a build folder that held route_8's results up to the
+clock stage, and a clean clone of b595098 built another layout from the same inputs (50,398 cells,
+setup +17.3 ps at SS). OpenROAD's `optimize_mirroring` visits nets of equal length in
+memory-address order, so the placement and clock stages flipped a few cells otherwise from run to
+run, and the global-route stage's repair grew that into another layout (`runs/repeat_1.rst`). The
+flow now mirrors with its own pass, ties broken by net id (0f09032), and each stage that was run
+twice from one database since then wrote the same layout; the route stage was run once.
 
-**Release 1.2 is in progress**: a `PREFETCH_RESERVE` write whose bits [5:0] exceed 31 is ignored
-(see the interface document), taken as a functional ECO on the base's signed-off layout
-(specification, Functional ECO). The change to the RTL, model and bench is kept in
-`eco/reserve_range/` as patches that make applies to a copy, so the base still builds from the
-frozen RTL. The ECO stage adds two cells and routes only the four nets it touches. Its trial on
-route_9's hand-off database (`runs/reserve_range_1.rst`) took 4 min 50 s on 8 threads, and
-`signoff run signoff/lowland_tpf_reserve_range.toml` passed 29 checks on it, `frozen` and the ECO's
-goals among them, with every timing figure equal to route_9's; it failed only `record`, since the
-trial has no row in `runs/signoff.csv`. The bench's new checks failed on the frozen RTL (14 errors)
-and pass on the patched one.
+How the layouts are rebuilt and signed off:
+
+- `make signoff` builds the base from the checkout, applies the ECO and signs the ECO layout off
+  with `signoff/lowland_tpf_reserve_range.toml`, then runs our own checks and the views on it.
+- `make signoff-base` builds the base and signs it off alone with `signoff/lowland_tpf.toml`, with
+  our own checks and views in `build/checks_base` and `build/lowland_tpf/views_base`.
+- The base's build does not see the change: the RTL, model and bench changes are patches in
+  `eco/reserve_range/` that make applies to a copy under `build/reserve_range/src`.
+
+`make signoff` from an empty build folder was not run in one piece for this release. Its parts took
+5 h 06 min to the base's hand-off database (16 min to the clock stage, 59 min global route, 142 min
+detailed route, 3 min final stage, 86 min ECO round), about 7 min for the reserve_range ECO, 16 min
+for sign-off and 20 min for our own checks and views: about 5 h 50 min on 8 threads, over the
+5.5 hours aimed at. Detailed routing and the ECO round take the time; the ECO round's 47 hold swaps
+come from the `clk` and `axi_clk` mean balance (below).
 
 Release 1.0 (commit 4712d60, layout route_7) is superseded, because its routed netlist holds 3,208
 instances of fractional drives (`A2O1A1O1Ixp25`, `NAND4xp25`, `NOR4xp25`, `NOR4xp75`), 6.5% of its
@@ -64,24 +71,27 @@ estimate's on the clock network, and an ECO slew step that may cost up to 0.5 ps
 
 Still open, each listed in `signoff/pending` with its reason:
 
-- Release 1.2: the base route_10 is not built to the end, so neither the base nor the ECO on it is
-  signed off, and the ECO's sign-off has no `record` row yet; the `PREFETCH_RESERVE` range stays a
-  weakness of the base until then.
+- Release 1.2: `make signoff` from an empty build folder takes longer than the 5.5 hours aimed at
+  (above), and was run in parts, not in one piece.
 - Bench: three mutant survivors argued by reading the RTL, and the bench's known weaknesses (fill
   timing behind a late slot, parked re-entry edges, probe admission, outcomes under outstanding
   prefetches, the sequential skip rate, ports in the first reset cycle).
 - Flow: detailed routing takes two to three hours on 8 threads (route_9: 169 minutes, route_10:
-  140) and up to 28 GB of memory (the kernel stopped a trial route at 24.8 GB when a probe beside it
-  took 35 GB); the ECO round swaps threshold flavours only; each full global route of the
+  142) and up to 28 GB of memory (the kernel stopped a trial route at 24.8 GB when a probe beside it
+  took 35 GB); the ECO round swaps threshold flavours only, one timed swap at a time (route_10: 47
+  swaps in 86 minutes); the `clk` and `axi_clk` means are balanced again on the global route
+  (route_10: 4.4 ps apart at SS on the hand-off database, route_9: 47.0 ps), which takes away the
+  hold margin of the paths from the `clk` counters into `axi_clk` registers, so the ECO round
+  repairs them and the worst hold at FF ends at its 5 ps margin; each full global route of the
   clock-path slew step moves other clock nets too, so the step can end with pins over its 48 ps
-  target (route_9: 8 pins on 3 nets, up to 54.3 ps, at its last measure); the flow stages' port
-  budgets count from a register picked before parasitics; the balance of the `clk` and `axi_clk`
-  means on the global route has no sign-off figure yet; the route stage was not run twice since the
+  target (route_9: 8 pins on 3 nets, up to 54.3 ps; route_10: none); the flow stages' port budgets
+  count from a register picked before parasitics; the route stage was not run twice since the
   mirroring fix.
 - Functional ECO: the database keeps pin access points only for the changed nets; the router's rule
   check of a routed database read back finds markers (601 on route_9) that the route stage did not
   report, and the ECO requires only that its region gains none; two branches of the script (a clock
-  gate, a load enable) never ran.
+  gate, a load enable) never ran; the lock does not check that the ECO's configuration includes the
+  locked limits.
 - Hand-off: the early models shift each output's transition tables by the flat slew difference, and
   the views check compares delays and checks, not those tables; the top must time the block with
   propagated clocks; the SRAM views are typical only, with a 10% derate.
@@ -98,34 +108,37 @@ coverage from the freeze on.
 
 ## Targets and results
 
-Figures are from sign-off (`signoff run`) on each run's ECO round in both modes, and from our own
-checks on the same database. Bench figures are from the frozen RTL. route_9 is the flow at commit
-f14991d in a clean clone of main, on the corrected cell list; route_7 was release 1.0, superseded
-because of its cell list.
+Figures are from sign-off (`signoff run`) in both modes and from our own checks on the same
+database. Release 1.2 is route_10's hand-off database with the reserve_range ECO, signed off with
+`signoff/lowland_tpf_reserve_range.toml` (`runs/reserve_range_2.rst`); its bench figures are from
+the patched RTL. route_10 is the base, the flow at commit 0f09032 from an empty build folder, signed
+off with `signoff/lowland_tpf.toml` (`runs/route_10.rst`); its bench figures are from the frozen RTL.
+route_9 was release 1.1 as first signed off, and cannot be rebuilt from its commit.
 
-| Target | Limit | route_9 (release 1.1) | route_7 (release 1.0, superseded) |
-|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1,176 ps | 0 ps | +27.9 ps, outputs +70.1 ps | +22.5 ps, outputs +32.5 ps |
-| Hold, 8 ps uncertainty, both modes | 0 ps | +28.1 ps at SS, +17.1 ps at TT, +5.4 ps at FF | +14.9, +13.7, +5.4 ps |
-| Scan shift at 100 MHz | 0 ps | setup +413.8 ps; hold as in the functional mode | setup +422.2 ps |
-| Hit latency | 6 cycles | 6 | 6 |
-| Lookups per cycle (back-to-back hits) | 1.0 | 1.0 | 1.0 |
-| Translations per us per entry | 3.96 | 3.962 (126.77 with 32 entries) | 3.962 |
-| Coverage, lines and branches | 90% | 100% and 100% | 100% and 100% |
-| Instances | about 46,000 planned | 50,459 (39,107 at synthesis) | 49,606 (38,769) |
-| Outline, 4:3, long side east-west | 52% starting utilization | 52.3%, die 40,362 um2; 55.8% routed | 52.2%, 55.5% routed |
-| Layers | signals M2 to M7, M8 and M9 power | 0 overflow, 0 router violations, no recorded repair | 0 overflow, 1 violation mended by a recorded route |
-| DRC, LVS | clean | both passed | both passed |
-| Static IR drop | 2% per rail | 1.12% VDD (7.81 mV), 0.91% VSS | 1.12% VDD, 0.91% VSS |
-| Power, workload | | 50.47 mW (44.68 mW macros) | 50.12 mW |
-| Idle standard-cell power | at most 15% of workload | 12.9% (0.645 of 4.983 mW, TT) | 13.9% |
-| SLVT share | at most 35% | 0.2% | 0.4% |
-| Instances off the approved list | 0 | 0 | **3,208** (xp25 and xp75 drives) |
-| Scan chains | full scan | 8 chains, 8,256 flops, all shift back | 8 chains, all shift back |
-| Signal slew | 320 ps | 294.8 ps at SS | 294.1 ps |
-| Clock-pin slew at TT (sign-off) | 60 ps | 50.4 ps | 48.6 ps |
-| Clock-path slew at every pin, corner and mode (clock report) | 60 ps | 47.7 ps at SS at tree pins, 56.2 ps at register clock pins; 41.7 and 50.4 ps at TT, 40.1 and 47.9 ps at FF | not judged (inner pins up to 144.0 ps) |
-| Port register skew | 58.8 ps (5%) | 49.3 ps | 33.5 ps |
+| Target | Limit | Release 1.2 (route_10 with the ECO) | route_10 (base) | route_9 (release 1.1) |
+|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 1,176 ps | 0 ps | +30.6 ps, outputs +33.7 ps | +30.6 ps, outputs +33.7 ps | +27.9 ps, outputs +70.1 ps |
+| Hold, 8 ps uncertainty, both modes | 0 ps | +25.6 ps at SS, +15.3 ps at TT, +5.0 ps at FF | +25.6, +15.3, +5.0 ps | +28.1, +17.1, +5.4 ps |
+| Scan shift at 100 MHz | 0 ps | setup +413.9 ps; hold as in the functional mode | setup +413.9 ps | setup +413.8 ps |
+| Hit latency | 6 cycles | 6 | 6 | 6 |
+| Lookups per cycle (back-to-back hits) | 1.0 | 1.0 | 1.0 | 1.0 |
+| Translations per us per entry | 3.96 | 3.962 (126.77 with 32 entries) | 3.962 | 3.962 |
+| Coverage, lines and branches | 90% | 100% and 100% | 100% and 100% | 100% and 100% |
+| Instances | about 46,000 planned | 50,551 | 50,549 (39,107 at synthesis) | 50,459 (39,107) |
+| Outline, 4:3, long side east-west | 52% starting utilization | 52.3%, die 40,362 um2; 55.8% routed | 52.3%; 55.8% routed | 52.3%; 55.8% routed |
+| Layers | signals M2 to M7, M8 and M9 power | 0 router violations on the 4 changed nets | 0 overflow, 0 router violations, no recorded repair | 0 overflow, 0 router violations, no recorded repair |
+| DRC, LVS | clean | both passed | both passed | both passed |
+| Static IR drop | 2% per rail | 1.12% VDD (7.81 mV), 0.91% VSS | 1.12%, 0.91% | 1.12%, 0.91% |
+| Power, workload | | 50.49 mW (44.68 mW macros) | 50.49 mW | 50.47 mW |
+| Idle standard-cell power | at most 15% of workload | 13.0% (0.653 of 5.008 mW, TT) | 13.0% | 12.9% |
+| SLVT share | at most 35% | 0.2% | 0.2% | 0.2% |
+| Instances off the approved list | 0 | 0 | 0 | 0 |
+| Scan chains | full scan | 8 chains, 8,256 flops, all shift back | all shift back | all shift back |
+| Signal slew | 320 ps | 296.3 ps at SS | 296.3 ps | 294.8 ps |
+| Clock-pin slew at TT (sign-off) | 60 ps | 41.0 ps | 41.0 ps | 50.4 ps |
+| Clock-path slew at every pin, corner and mode (clock report) | 60 ps | 48.8 ps at SS at tree pins, 47.3 ps at register clock pins; 40.5 and 41.0 ps at TT, 36.6 and 38.5 ps at FF | 48.8 and 47.3 ps at SS | 47.7 and 56.2 ps at SS |
+| Port register skew | 58.8 ps (5%) | 45.7 ps | 45.7 ps | 49.3 ps |
+| `clk` minus `axi_clk` mean register arrival (clock plan: within 15 ps) | 15 ps | -4.4 ps at SS, -4.8 at TT, -2.2 at FF | -4.4 ps at SS | +47.0 ps at SS |
 
 ## Layout of the repository
 
@@ -134,9 +147,12 @@ because of its cell list.
 | `doc/` | specification, interface, design review table, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model, SRAM and clock-gate models, Murphi protocol models |
-| `tb/` | self-checking testbench and its pending list |
+| `tb/` | self-checking testbench |
 | `flow/` | approved cell list, constraints by mode, Tcl flow library and block scripts |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `eco/` | functional ECOs: source patches, gate-level script and its checks (`eco/reserve_range/`) |
+| `mk/` | make rules of the flow, the ECOs, our own checks and the views |
+| `tests/cases/` | bad inputs on which each own check must fail |
+| `signoff/` | sign-off configurations, locked limits and the pending list (sign-off and bench) |
 | `scripts/` | the project's own checks |
 | `runs/` | run table and records |
 
