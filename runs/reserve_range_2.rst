@@ -169,6 +169,13 @@ each already listed in ``signoff/pending``; none lies in the changed logic. Line
 Every slack, slew and skew figure is the same to the printed digit; the ``axi_clk`` port skew moved
 by 0.001 ps.
 
+``signoff run signoff/lowland_tpf_reserve_range.toml --release -j 8`` in a clean clone of fdb6bd3,
+whose build folder is a link to the same one, passed with nothing open::
+
+    SIGNOFF PASS lowland_tpf_reserve_range: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``record`` passed there: every figure within its bar of the rows that the ``--record`` run wrote.
+
 Own checks and views
 --------------------
 
