@@ -204,6 +204,15 @@ sources' ``design.json`` and synthesis besides. That is about 5 h 50 min on 8 th
 5.5 hours aimed at. The detailed route (142 minutes) and the base's ECO round (86 minutes, 47 hold
 swaps each timed at three corners) take most of it.
 
+Bad cases
+---------
+
+``make check-scripts`` in the same clone, on route_10's placement and clock-stage databases and
+this ECO's DEF and views, 21 minutes: each of the 20 bad cases in ``tests/cases`` failed its check
+as it must (two for the ECO's comparison, seven for the views, three for the cell list, two for the
+scan chains, one each for the reset check and utilization, three for the clock report, one for idle
+power).
+
 What failed or went unchecked
 -----------------------------
 
