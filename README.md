@@ -17,14 +17,14 @@ and answered `OKAY` (see the interface document); release 1.1 stored its bits [4
 32 stored 1. The change is a functional ECO on the base's signed-off layout (specification,
 Functional ECO): two cells added (`INVx1_ASAP7_75t_R`, `OR2x2_ASAP7_75t_R`), none removed, resized
 or moved, four nets rerouted by the router with every other net held, 6 min 37 s from the base's
-database to GDS and extraction on 8 threads. `signoff run signoff/lowland_tpf_reserve_range.toml
---record` on the ECO database read SIGNOFF PASS, 29 checks passed, in both modes at SS, TT and FF,
-`frozen` (ports, pins, pin order, outline, placement and clock tree unchanged) and the ECO's goals
-among them, with equivalence proved against the resynthesized patched RTL, and wrote its rows of
-`runs/signoff.csv`; `signoff run signoff/lowland_tpf_reserve_range.toml --release` in a clean clone
-of fdb6bd3 passed, 30 checks, `record` within its bars, with nothing open. Our own checks and the
-views check passed on the same database. The bench's new checks failed on the frozen RTL (14 errors)
-and pass on the patched one.
+database to GDS and extraction on 8 threads beside a sign-off run (4 min 50 s alone, in its trial on
+route_9). `signoff run signoff/lowland_tpf_reserve_range.toml --record` on the ECO database read
+SIGNOFF PASS, 29 checks passed, in both modes at SS, TT and FF, `frozen` (ports, pins, pin order,
+outline, placement and clock tree unchanged) and the ECO's goals among them, with equivalence proved
+against the resynthesized patched RTL, and wrote its rows of `runs/signoff.csv`; `signoff run
+signoff/lowland_tpf_reserve_range.toml --release` in a clean clone of fdb6bd3 passed, 30 checks,
+`record` within its bars, with nothing open. Our own checks and the views check passed on the same
+database. The bench's new checks failed on the frozen RTL (14 errors) and pass on the patched one.
 
 The base, route_10 (`runs/route_10.rst`), is release 1.1's design, the frozen RTL, built by `make
 eco` from an empty build folder in a clean clone at 0f09032. `signoff run signoff/lowland_tpf.toml
