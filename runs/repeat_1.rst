@@ -67,6 +67,14 @@ the tool's DEF byte for byte. It takes 5 to 6 s a stage.
    * - ECO round (flow at db62279, route_9's final database)
      - 3 (route_9 and two repeats side by side)
      - DEF and netlist byte-identical, every pass's log the same
+   * - Route stage (flow at 0f09032, route_10's global-route database)
+     - 2 (route_10 and a repeat)
+     - ``route.odb`` byte-identical, and its DEF; the same violations after each of the seven
+       iterations (17,050, 2,560, 1,862, 50, 3, 3, 0)
 
-The route stage was not run twice here, since a run takes about three hours and 24 GB. route_7's
-route stage had repeated route_6's ten iterations exactly.
+The route stage's repeat ran after route_10, in a build folder of its own holding only a copy of
+route_10's ``grt.odb`` (``FLOW_BUILD_DIR``), in 102 minutes (route_10: 142), with only a four-minute
+timing probe beside it. The router logged a peak of 27.5 GB (route_10: 28.0 GB). The constraints
+that the stage writes back (``route.sdc``) hold the same lines, but the four timing derates of the
+``fakeram_256x64`` macro come in another order; no stage reads that file, and the content hashes of
+the next stage take ``route.odb``.

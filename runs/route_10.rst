@@ -225,8 +225,8 @@ database, after the sign-off run, so the clock report read sign-off's parasitics
 What failed or went unchecked
 -----------------------------
 
-Nothing failed. The route stage was run once here; its repeat from one global-route database was
-not tested (``repeat_1.rst``). The ECO round's time, 86 minutes, is the largest cost of the mean
+Nothing failed. The route stage, run once more from route_10's global-route database, wrote the same
+``route.odb`` byte for byte (``repeat_1.rst``). The ECO round's time, 86 minutes, is the largest cost of the mean
 balance; the round's swaps are timed one at a time and were not batched. The global-route stage's
 own setup figure (-6.0 ps) reads the constraints before any parasitics (``signoff/pending``, port
 reference); sign-off on the extracted layout reads +30.6 ps.

@@ -36,7 +36,8 @@ setup +17.3 ps at SS). OpenROAD's `optimize_mirroring` visits nets of equal leng
 memory-address order, so the placement and clock stages flipped a few cells otherwise from run to
 run, and the global-route stage's repair grew that into another layout (`runs/repeat_1.rst`). The
 flow now mirrors with its own pass, ties broken by net id (0f09032), and each stage that was run
-twice from one database since then wrote the same layout; the route stage was run once.
+twice from one database since then wrote the same layout, the route stage included (route_10's
+routed database, byte for byte).
 
 How the layouts are rebuilt and signed off:
 
@@ -88,8 +89,7 @@ Still open, each listed in `signoff/pending` with its reason:
   repairs them and the worst hold at FF ends at its 5 ps margin; each full global route of the
   clock-path slew step moves other clock nets too, so the step can end with pins over its 48 ps
   target (route_9: 8 pins on 3 nets, up to 54.3 ps; route_10: none); the flow stages' port budgets
-  count from a register picked before parasitics; the route stage was not run twice since the
-  mirroring fix.
+  count from a register picked before parasitics.
 - Functional ECO: the database keeps pin access points only for the changed nets; the router's rule
   check of a routed database read back finds markers (601 on route_9) that the route stage did not
   report, and the ECO requires only that its region gains none; two branches of the script (a clock
