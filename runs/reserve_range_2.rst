@@ -201,8 +201,10 @@ Time of ``make signoff``
 recorded here and in ``route_10.rst``: 5 h 06 min to the base's hand-off database, 7 minutes for
 this ECO, 16 minutes of sign-off and 20 minutes of our own checks and views, with the patched
 sources' ``design.json`` and synthesis besides. That is about 5 h 50 min on 8 threads, over the
-5.5 hours aimed at. The detailed route (142 minutes) and the base's ECO round (86 minutes, 47 hold
-swaps each timed at three corners) take most of it.
+5.5 hours aimed at. The route stage's repeat from the same database took 102 minutes with the
+machine nearly to itself (``repeat_1.rst``), and with that figure the parts add up to about
+5 h 10 min. The detailed route and the base's ECO round (86 minutes, 47 hold swaps each timed at
+three corners) take most of it.
 
 Bad cases
 ---------

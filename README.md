@@ -52,8 +52,11 @@ How the layouts are rebuilt and signed off:
 5 h 06 min to the base's hand-off database (16 min to the clock stage, 59 min global route, 142 min
 detailed route, 3 min final stage, 86 min ECO round), about 7 min for the reserve_range ECO, 16 min
 for sign-off and 20 min for our own checks and views: about 5 h 50 min on 8 threads, over the
-5.5 hours aimed at. Detailed routing and the ECO round take the time; the ECO round's 47 hold swaps
-come from the `clk` and `axi_clk` mean balance (below).
+5.5 hours aimed at. The route stage's repeat from the same database took 102 min with the machine
+nearly to itself (`runs/repeat_1.rst`); with that figure the parts add up to about 5 h 10 min.
+Whether the whole command stays under 5.5 hours is open until it runs in one piece. Detailed routing
+and the ECO round take the time; the ECO round's 47 hold swaps come from the `clk` and `axi_clk`
+mean balance (below).
 
 Release 1.0 (commit 4712d60, layout route_7) is superseded, because its routed netlist holds 3,208
 instances of fractional drives (`A2O1A1O1Ixp25`, `NAND4xp25`, `NOR4xp25`, `NOR4xp75`), 6.5% of its
@@ -75,7 +78,7 @@ estimate's on the clock network, and an ECO slew step that may cost up to 0.5 ps
 
 Still open, each listed in `signoff/pending` with its reason:
 
-- Release 1.2: `make signoff` from an empty build folder takes longer than the 5.5 hours aimed at
+- Release 1.2: `make signoff` from an empty build folder may take longer than the 5.5 hours aimed at
   (above), and was run in parts, not in one piece.
 - Bench: three mutant survivors argued by reading the RTL, and the bench's known weaknesses (fill
   timing behind a late slot, parked re-entry edges, probe admission, outcomes under outstanding
