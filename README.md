@@ -83,8 +83,8 @@ Still open, each listed in `signoff/pending` with its reason:
 - Bench: three mutant survivors argued by reading the RTL, and the bench's known weaknesses (fill
   timing behind a late slot, parked re-entry edges, probe admission, outcomes under outstanding
   prefetches, the sequential skip rate, ports in the first reset cycle).
-- Flow: detailed routing takes two to three hours on 8 threads (route_9: 169 minutes, route_10:
-  142) and up to 28 GB of memory (the kernel stopped a trial route at 24.8 GB when a probe beside it
+- Flow: detailed routing takes one and a half to three hours on 8 threads (route_9: 169 minutes,
+  route_10: 142, its repeat 102) and up to 28 GB of memory (the kernel stopped a trial route at 24.8 GB when a probe beside it
   took 35 GB); the ECO round swaps threshold flavours only, one timed swap at a time (route_10: 47
   swaps in 86 minutes); the `clk` and `axi_clk` means are balanced again on the global route
   (route_10: 4.4 ps apart at SS on the hand-off database, route_9: 47.0 ps), which takes away the
