@@ -23,7 +23,8 @@ INPUTS_floorplan := $(OPENROAD_INPUTS) $(BUILD)/synth.v flow/stages/floorplan.tc
 INPUTS_place := $(OPENROAD_INPUTS) $(BUILD)/floorplan.odb flow/stages/place.tcl flow/lib/scan.tcl \
   flow/lowland_tpf/pins.tcl
 INPUTS_cts := $(OPENROAD_INPUTS) $(BUILD)/place.odb flow/stages/cts.tcl flow/lowland_tpf/clock.tcl
-INPUTS_grt := $(OPENROAD_INPUTS) $(BUILD)/cts.odb flow/stages/grt.tcl flow/lowland_tpf/clock_route.tcl
+INPUTS_grt := $(OPENROAD_INPUTS) $(BUILD)/cts.odb flow/stages/grt.tcl flow/lowland_tpf/clock_route.tcl \
+  flow/lowland_tpf/route_slew.tcl
 INPUTS_route := $(OPENROAD_INPUTS) $(BUILD)/grt.odb flow/stages/route.tcl
 INPUTS_final := $(OPENROAD_INPUTS) $(BUILD)/route.odb flow/stages/final.tcl flow/lowland_tpf/route_repair.tcl
 INPUTS_gds := $(BUILD)/final/$(DESIGN).def flow/stages/gds.py

@@ -4,6 +4,7 @@ source $cells_dir/cells.tcl
 source flow/lib/common.tcl
 source flow/lib/openroad.tcl
 source flow/lowland_tpf/clock_route.tcl
+source flow/lowland_tpf/route_slew.tcl
 set_thread_count $thread_count
 
 # The tree is built, so the SDC reads the port budgets off it.
@@ -69,6 +70,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   estimate_parasitics -global_routing
   puts "grt: repair and global route after clock pass $pass, [flow_slack_summary]"
 }
+
+# Signal slew on the final route (flow/lowland_tpf/route_slew.tcl): no repair follows the last full
+# route above, so the slew that it left is repaired here with an incremental route of the changed nets.
+route_signal_slew_repair
+
 clock_route_measure final_check 0
 puts "grt: clock means at the end at slow, clk [format %.1f [mean_clock_arrival clk slow]] ps,\
   axi_clk [format %.1f [mean_clock_arrival axi_clk slow]] ps"
