@@ -350,3 +350,48 @@ folder of its own:
   by net and in order. Its ``grt.sdc`` lists the macro derates in another order, as ``route.sdc`` did
   in route_10's repeat, and no stage reads it.
 
+
+Signal slew on the final global route
+-------------------------------------
+
+The global-route stage repairs slew (to 240 ps, the 320 ps limit less the flow's 25% margin) on
+incremental routes, but then routes every net afresh, and on trial H it ended there with no repair
+after that last full route. Two probes read trial H's databases at the slow corner
+(``runs/probes/slew_dump.tcl``, compared by ``runs/probes/slew_ratio.py``): the global-route stage's
+``grt.odb`` on its own global route, and the final stage's database with its extraction.
+
+.. code-block:: text
+
+   over 240 ps: global route 37 pins, extraction 204 pins
+   over 280 ps: global route 5 pins, extraction 25 pins
+   over 320 ps: global route 0 pins, extraction 13 pins
+   pins listed (over 150 ps) in both: 15619
+   ratio 1.348: place6089/A (net6047) 187.2 ps on the global route, 252.4 ps extracted
+   worst extracted: _38006_/B1 (net3851) 347.9 ps, global route 273.0 ps
+
+So the stage handed 37 standard-cell input pins over its own target to the router, net3851's loads
+among them, and the extraction read up to 1.35 times the global route's figure (1.27 on net3851). The
+global-route stage now ends with one more slew repair on its final route (``flow/lowland_tpf/route_slew.tcl``,
+5a4d389): ``repair_design`` at the flow's margins, hold repair in both modes after it, and an
+incremental route of the changed nets only, so that every other net keeps the final route's guides.
+The first probe of the step, without the hold repair, took the worst hold on the estimate from 12.1
+to 8.0 ps at FF: the split of ``u_miss_table.entry_valid[24]``'s output left the scan input of
+``entry_fetch_pending[25]`` on a lighter, faster net. On trial H's ``grt.odb``, read with the
+constraints that the stage wrote and routed afresh (the same 622,616 um of wire as the stage's last
+route), the step as committed (``runs/probes/slew_repair.tcl``) logged:
+
+.. code-block:: text
+
+   probe: loaded, func setup 25.1 ps, func hold 12.1 ps, shift hold 15.4 ps
+   grt: signal slew on the final route, 37 input pins over 240 ps, worst 314.7 ps at place4209/A
+   [INFO RSZ-0038] Inserted 12 buffers in 6 nets.
+   [INFO RSZ-0032] Inserted 16 hold buffers.
+   [INFO GRT-0009] rerouting 458 nets.
+   Total          4141412        911479           22.01%             0 /  0 /  0
+   grt: signal-slew repair on the final route, 28 cells added, func setup 25.1 ps, func hold 15.0 ps, shift hold 15.4 ps
+   grt: signal slew after the repair, 0 input pins over 240 ps, worst 237.7 ps at _65184_/B1
+   grt: clock-path slew final_check round 0, 10750 pins, worst 47.1 ps at clock_macro_106593/A, 0 pins of 0 nets over 48 ps, 0 pins not found in timing
+
+No overflow, and the clock tree untouched. Since the extraction read up to 1.35 times the global
+route, a net left just under 240 ps could still read about 324 ps after routing; only the routed
+build of record shows whether any does.
