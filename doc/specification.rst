@@ -1146,7 +1146,12 @@ FF), with the macros' typical views at each. Repair runs after the clock tree on
 estimate, and twice after global routing on the global-route estimate, the second time on the
 legalized placement, and once more after each pass of the clock-path slew step on the final global
 route that changes the tree (Clock tree). Slew and capacitance are repaired before and after each timing repair, since
-resizing can leave a net over its limit again.
+resizing can leave a net over its limit again. The detailed router follows the last full global route,
+which can take a net longer than the incremental routes that the repair saw, so slew is repaired once
+more on that route, with hold after it in both modes, and only the changed nets are routed again. On
+trial H, which ran without that step, the stage handed 37 input pins over 240 ps to the router, and
+the final extraction read the loads of one of their nets at up to 347.9 ps; on the same global route
+the step left none over 240 ps (``runs/clock_trials_1.rst``).
 
 The margins come from route_4, comparing the flow's global-route estimate of its last database
 before detailed routing with sign-off's extraction of the routed layout, endpoint by endpoint
@@ -1167,7 +1172,8 @@ before detailed routing with sign-off's extraction of the routed layout, endpoin
      - 5th percentile 34.7 ps worse, median 19.6 ps better (78 endpoints)
      - 35 ps
    * - Data slew over 150 ps
-     - 95th percentile 1.16 times the estimate at SS, 1.28 at TT
+     - 95th percentile 1.16 times the estimate at SS, 1.28 at TT; trial H at SS, every input pin
+       over 150 ps: at most 1.35 times
      - 25% (repair to 240 ps against 320 ps)
    * - Clock-pin slew over 40 ps
      - 0.87 to 1.15 times the estimate
