@@ -103,7 +103,9 @@ check-scripts-views: views
 	$(call checks_expect_fail,views_sdc_outside,check_views,lowland_tpf_func.sdc:3 is not a plain constraint,$(call VIEWS_CASE_CHECK,sdc_outside) --only sdc)
 	$(call checks_expect_fail,views_spef_net_missing,check_views,1 driven nets with loads have no SPEF net,$(call VIEWS_CASE_CHECK,spef_net_missing) --only spef --corners SS)
 	$(call checks_expect_fail,views_lib_arc_changed,check_views,late model differs from flat timing by 25.0 ps,$(call VIEWS_CASE_CHECK,lib_arc_changed) --only liberty --corners SS)
-	$(call checks_expect_fail,views_lib_early_arc_changed,check_views,early model differs from flat timing by 2[45]\.[0-9] ps,$(call VIEWS_CASE_CHECK,lib_early_arc_changed) --only liberty --corners SS)
+# The early case moves one arc by 25 ps, and the model itself stands up to about 1.1 ps from flat timing
+# (route_11: 1.1 ps), so the check reads 25 ps give or take that: 23.9 ps on route_11, 24 to 25 ps before.
+	$(call checks_expect_fail,views_lib_early_arc_changed,check_views,early model differs from flat timing by 2[3-6]\.[0-9] ps,$(call VIEWS_CASE_CHECK,lib_early_arc_changed) --only liberty --corners SS)
 
 # Pin map for the integration notes, from the abstract; RUN names the run in its title note
 pin-map: $(VIEWS_DIR)/$(DESIGN).lef
