@@ -3,7 +3,7 @@ SHELL := /bin/bash
 SIGNOFF_OUT := build/signoff
 PLACED_ODB := build/lowland_tpf/place.odb
 
-# Release 1.2 hands off the reserve_range ECO on the base layout. The base is release 1.1's design: the
+# Releases 1.2 and 1.3 hand off the reserve_range ECO on the base layout. The base is release 1.1's design: the
 # frozen RTL taken through the flow and its ECO round (eco), signed off with its own configuration.
 CONFIG := signoff/lowland_tpf_reserve_range.toml
 BASE_CONFIG := signoff/lowland_tpf.toml

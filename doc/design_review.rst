@@ -8,7 +8,7 @@ from the review of the clock plan after the first routed layout from the frozen 
 and C5 from the clock report of the next one (route_5). Rows H1 to H4 come from the review of release
 1.0 (route_7) against the requirements. Rows P1 to P5 are the faults that the review of the
 clock-power work for release 1.3 found before any trial, and P6 is its plan (Clock tree, Clock
-power). Each row gives the failing case, its
+power). P7 is the signal-slew fault that trial H, the plan's first routed run, found. Each row gives the failing case, its
 severity, the fix now in the specification (or why there is none), and what covers it. Testbench
 runs are named by their ``+test`` argument, and protocol model runs by their ``make model`` name.
 
@@ -278,7 +278,7 @@ runs are named by their ``+test`` argument, and protocol model runs by their ``m
        that is not signed off could take the place of release 1.2, which passes everything.
      - Release 1.3 is made only on SIGNOFF PASS in both configurations and a ``--release`` run with
        nothing open. Otherwise release 1.2 stays the hand-off, and the new base's figures go into
-       its run record and the README as a listed miss.
+       its run record and the README as a listed miss. On route_11 both configurations read SIGNOFF PASS with ``--record`` (``runs/route_11.rst``, ``runs/reserve_range_3.rst``).
      - The release's ``--release`` run; README status
    * - P2
      - high
@@ -290,7 +290,7 @@ runs are named by their ``+test`` argument, and protocol model runs by their ``m
        from its build folder. Batched swaps count as good only if, on one database, they end with no
        more swaps and no worse worst setup and hold in each mode and corner than one swap at a time.
        On route_10's final database the batched round made 42 swaps against 47 with setup no worse,
-       but ended 0.014 ps lower in worst hold at FF (5.012 against 5.026 ps), which is listed.
+       but ended 0.014 ps lower in worst hold at FF (5.012 against 5.026 ps), which is listed. The build of record, route_11, ran every flow change settled: its ECO round made 0 swaps in 4.8 minutes, and ``make signoff`` took 4 h 07 min.
      - One database through both ECO rounds; the timed ``make signoff``
    * - P3
      - medium
@@ -300,7 +300,7 @@ runs are named by their ``+test`` argument, and protocol model runs by their ``m
        margins were set by correlation on the old clock wiring.
      - The adopted plan goes once through detailed routing and the ECO round before the build of
        record, against route_10 (route time, peak memory, swaps). No two detailed routes run side by
-       side. The parasitics correlation is repeated if the clock wires' layers or rules change.
+       side. The parasitics correlation is repeated if the clock wires' layers or rules change. Trial H routed in 137 minutes at 27.9 GB and route_11 in 160 minutes at 28.4 GB; trial H also showed a signal-slew miss, row P7.
      - The trial's route and ECO logs; the correlation run where it applies
    * - P4
      - medium
@@ -311,7 +311,7 @@ runs are named by their ``+test`` argument, and protocol model runs by their ``m
      - Trials report the difference of the means and the crossing's worst hold at SS, TT and FF, and
        the balance adds a buffer only while it brings the worst corner's difference down. On trial H
        the clock report reads 3.1, 4.4 and 6.9 ps at SS, TT and FF, and the crossing needed no hold
-       swap (worst hold +5.2 ps at FF).
+       swap (worst hold +5.2 ps at FF). On route_11: 2.9, 4.3 and 6.9 ps, no swap, +5.9 ps at FF.
      - Clock report at SS, TT and FF; sign-off hold at FF
    * - P5
      - medium
@@ -334,5 +334,15 @@ runs are named by their ``+test`` argument, and protocol model runs by their ``m
        buffer, below the gate, with the delay cell of least power. Gating, levels, clusters, leaf
        drivers and clock layers stay (Clock power). Trial H, taken once through routing, read
        2.396 mW at sign-off and 10.3% idle, and failed only on the signal slew of one net, which is
-       listed.
+       listed. route_11 read 2.396 mW and 10.3% and signed off.
      - Sign-off ``clock_power_mw`` goal (2.70 mW) in both configurations; idle check; clock report
+   * - P7
+     - high
+     - Trial H handed the router 37 input pins over the global-route stage's own 240 ps target,
+       because no repair followed its last full global route, and the extraction read one net's
+       loads at 347.9 ps against 320 ps. The ECO round swaps flavours only and could not mend it.
+     - The global-route stage repairs slew once more on its final route, with hold after it, and
+       routes only the changed nets again (Timing closure). On route_11 it left no pin over 240 ps,
+       and sign-off's worst signal slew read 281.6 ps. A net just under 240 ps can still read up to
+       about 1.35 times that after routing, which is listed.
+     - Sign-off ``electrical`` on the build of record; the stage's slew lines

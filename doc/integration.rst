@@ -93,12 +93,13 @@ clocks are timed inside the block as one ``clk`` period, with no synchronizer, s
 the two clocks at the block pins must stay within 20 ps. The block's constraints add those 20 ps to
 the uncertainty of every path between the clocks in both directions. Both trees inside the block
 are built to the same insertion delay by the clock stage, and balanced again on the global route.
-On the signed-off layout of release 1.2 (run route_10 with the reserve_range ECO) the mean arrival
-at the registers is 448.1 ps on ``clk`` and 452.6 ps on ``axi_clk`` at SS, 330.8 and 335.6 ps at
-TT, and 264.3 and 266.5 ps at FF, and the block's sign-off times the paths between the clocks with
+On the signed-off layout of release 1.3 (run route_11 with the reserve_range ECO) the mean arrival
+at the registers is 399.6 ps on ``clk`` and 396.7 ps on ``axi_clk`` at SS, 293.1 and 288.8 ps at
+TT, and 232.4 and 225.5 ps at FF (release 1.2: 448.1 and 452.6, 330.8 and 335.6, 264.3 and
+266.5 ps), so a top that balanced its clock pins to release 1.2 must balance them again, and the block's sign-off times the paths between the clocks with
 these arrivals. The top balances its clock pins to these insertion delays.
 
-Hold inside the block keeps +25.6 ps at SS, +15.3 ps at TT and +5.0 ps at FF in both modes (release 1.2).
+Hold inside the block keeps +28.5 ps at SS, +17.2 ps at TT and +5.9 ps at FF in both modes (release 1.3).
 This is the margin that the top has for the block's own paths. Flat timing at the top usually reads
 a few picoseconds worse than the block alone, so the top must recheck hold across the block's pins
 flat at FF. In ``scan_shift`` both clocks run at 100 MHz.
@@ -137,13 +138,13 @@ repeat the analysis. The block's limit is 2% static IR drop on each rail, measur
 and the drop in the top's own grid and bumps adds to it, so the top's budget must leave that 2% to
 the block.
 
-On release 1.2's layout sign-off measured 50.49 mW on the sustained workload at TT: 44.68 mW in the
-macros, by their stated loads and Liberty, and 5.81 mW in standard cells (sign-off's power table, by
-instance), of which 3.18 mW in the clock network. Leakage is 1.47 mW, all but 0.05 mW of it in the
-macros. Over the die of 40,362 um2 that is 1.25 W/mm2. The static drop with the bumps as the only
+On release 1.3's layout sign-off measured 49.70 mW on the sustained workload at TT: 44.68 mW in the
+macros, by their stated loads and Liberty, and 5.02 mW in standard cells, of which 2.40 mW in the
+clock network (release 1.2: 50.49, 5.81 and 3.18 mW). Leakage is 1.47 mW, all but 0.05 mW of it in the
+macros. Over the die of 40,362 um2 that is 1.23 W/mm2. The static drop with the bumps as the only
 sources was 1.12% on VDD (7.81 mV, at the sequential detector's macro) and 0.91% on VSS. The idle
-standard-cell power was 13.0% of the workload's (0.653 of 5.008 mW, the project's own check, typical
-corner).
+standard-cell power is 10.3% of the workload's (0.514 of 4.995 mW, the project's own check with wire
+capacitance, typical corner; release 1.2: 12.5%).
 
 
 Hand-off
@@ -151,7 +152,7 @@ Hand-off
 
 ``make views`` writes the hand-off views of the signed-off layout into ``build/lowland_tpf/views``,
 and ``make own-views`` checks them against each other, against the layout and against flat timing.
-For release 1.2 that layout is the reserve_range ECO's database on route_10; the base's own views
+For release 1.3 that layout is the reserve_range ECO's database on route_11; the base's own views
 (``make signoff-base``) go to ``build/lowland_tpf/views_base``.
 
 .. list-table::
@@ -185,7 +186,7 @@ For release 1.2 that layout is the reserve_range ECO's database on route_10; the
        the clock pin of a register near the mean arrival, so they time the block's own netlist.
 
 The timing models carry no on-chip variation. The block's flat timing with its 5% derates reads up
-to 42.9 ps worse than the SS model (30.8 ps at TT, 24.0 ps at FF) on release 1.2, against 0.7 ps without
+to 39.2 ps worse than the SS model (27.8 ps at TT, 21.4 ps at FF) on release 1.3, against 1.1 ps without
 them, so the top applies its own derates to the models.
 
 Each corner has a late model for setup and an early model for hold. The top reads the late model of
@@ -204,7 +205,7 @@ at the latest at SS, 228.5 ps apart (157.6 ps at TT, 116.0 ps at FF). The next w
 ideal clocks OpenSTA moves every figure of the models by the block's insertion delay, which it takes
 from the clock tree path arcs of ``clk`` and ``axi_clk``. ``make own-views`` compares both models of
 every corner with the block's flat timing without derates, and times them in a top as above. On
-release 1.2's layout both agree with flat timing within 0.7 ps at every corner. The models time ``rst_n`` and
+release 1.3's layout both agree with flat timing within 1.1 ps at every corner. The models time ``rst_n`` and
 ``axi_rst_n`` as setup to ``clk`` and ``axi_clk``, but both are asynchronous as described under
 Resets.
 

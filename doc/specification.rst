@@ -1135,6 +1135,15 @@ idle check (which now counts wire capacitance) read 0.513 mW idle, 10.3% of the 
 ``clk`` and ``axi_clk`` means stayed within 7 ps at every corner, so the crossing needed no hold
 swap. The parasitics correlation was not repeated, since no clock layer or rule changed.
 
+Release 1.3's base, route_11, is this plan built in one piece by ``make signoff`` with the
+global-route stage's closing slew repair (Timing closure). Sign-off read 2.396 mW of clock power at
+TT, 25% under release 1.2's 3.179 mW, and 5.019 mW of standard-cell power against 5.807 mW. The tree
+has 2,480 cells against 3,315: 546 ``BUFx2`` delay buffers against 1,310 ``BUFx4`` and no chain
+buffer against 104 ``BUFx12f``, and 6,532 hold buffers against 7,434. ``clk`` reaches its registers
+at SS in 399.6 ps mean (357.8 to 463.6 ps, 105.8 ps spread) against 448.1 ps, the ``clk`` and
+``axi_clk`` means lie 2.9, 4.3 and 6.9 ps apart at SS, TT and FF, and the ECO round made no swap
+(``runs/route_11.rst``).
+
 
 Timing closure
 --------------

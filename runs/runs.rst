@@ -198,3 +198,23 @@ after the clock stage. Area is the standard-cell area without taps, fill or macr
      - 0 (8 iterations, 137 min, no recorded repair), drc passed
      - 7,138
      - 48,766
+   * - `route_11 <route_11.rst>`_
+     - c5a5eaf (frozen), make signoff in one piece from an empty build folder, clean clone at 5a4d389 (chains out, shared balance, batched ECO round, closing slew repair on the global route); base of release 1.3
+     - sign-off (--record), PASS, 28 passed, goals among them (clock power 2.396 mW); own checks and views pass
+     - +31.6
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 (7 iterations, 160 min, no recorded repair), drc passed
+     - 7,141
+     - 48,792
+   * - `reserve_range_3 <reserve_range_3.rst>`_
+     - route_11's hand-off database with the reserve_range ECO (patched RTL, in the same make signoff)
+     - sign-off of the ECO configuration (--record), PASS, 29 passed, frozen and goals among them; own checks and views pass
+     - +31.6
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 router violations on 4 nets, drc passed
+     - 7,141
+     - 48,794

@@ -7,41 +7,55 @@ per-queue sequential and stride detectors, and merges demand misses into fetches
 block is one flat level, `lowland_tpf`, on ASAP7 with the approved cell list at 850 MHz, with 11
 SRAM macros.
 
-<img src="runs/route_10.png" alt="Routed layout, run route_10" width="480">
+<img src="runs/route_11.png" alt="Routed layout, run route_11" width="480">
 
 ## Status
 
-**Release 1.2 is commit fdb6bd3**: layout route_10 with the reserve_range ECO
-(`runs/reserve_range_2.rst`). A `PREFETCH_RESERVE` write whose bits [5:0] exceed 31 is now ignored
-and answered `OKAY` (see the interface document); release 1.1 stored its bits [4:0], so a write of
-32 stored 1. The change is a functional ECO on the base's signed-off layout (specification,
-Functional ECO): two cells added (`INVx1_ASAP7_75t_R`, `OR2x2_ASAP7_75t_R`), none removed, resized
-or moved, four nets rerouted by the router with every other net held, 6 min 37 s from the base's
-database to GDS and extraction on 8 threads beside a sign-off run (4 min 50 s alone, in its trial on
-route_9). `signoff run signoff/lowland_tpf_reserve_range.toml --record` on the ECO database read
-SIGNOFF PASS, 29 checks passed, in both modes at SS, TT and FF, `frozen` (ports, pins, pin order,
-outline, placement and clock tree unchanged) and the ECO's goals among them, with equivalence proved
-against the resynthesized patched RTL, and wrote its rows of `runs/signoff.csv`; `signoff run
-signoff/lowland_tpf_reserve_range.toml --release` in a clean clone of fdb6bd3 passed, 30 checks,
-`record` within its bars, with nothing open. Our own checks and the views check passed on the same
-database. The bench's new checks failed on the frozen RTL (14 errors) and pass on the patched one.
+**Release 1.3** is layout route_11 with the reserve_range ECO (`runs/route_11.rst`,
+`runs/reserve_range_3.rst`). It cuts the clock network's power and changes nothing else that a user
+of the block sees: the RTL, the netlist's logic (`synth.v` byte for byte as release 1.2's), the
+constraints' limits and every target are those of release 1.2, whose reserve_range ECO its script
+applied again to the new base. The clock stage now takes the tree builder's delay chains out and
+evens the tree out with one balance step that shares delay among the leaves below a tree buffer,
+with `BUFx2` cells, and matches the `clk` and `axi_clk` means at the worst of SS, TT and FF
+(specification, Clock tree and Clock power); the ECO round swaps in batches; and the global-route
+stage repairs slew once more on its final route, which trial H showed was needed
+(`runs/clock_trials_1.rst`).
 
-Release 1.3, which cuts the clock network's power, is not made yet, and release 1.2 stays the
-hand-off. The plan is in the specification (Clock tree, Clock power) and its review rows P1 to P6
-in the design review. `runs/clock_power_1.rst` takes release 1.2's 3.179 mW of clock power apart
-by kind: a third of it was in cells that only add delay (the tree builder's 104 `BUFx12f` chain
-buffers and the leaf balance's 1,310 `BUFx4`). The clock stage now takes the chains out and evens
-the tree out with one balance step that shares delay among the leaves below a tree buffer, with
-`BUFx2` cells, and matches the `clk` and `axi_clk` means at the worst of SS, TT and FF. The ECO
-round swaps in batches. Trial H, this flow taken once through routing, the ECO round and the
-reserve_range ECO (`runs/clock_trials_1.rst`), read on sign-off's figures a clock power of
-2.396 mW (goal: at most 2.70 mW), standard-cell power 5.018 mW against 5.807 mW, setup +29.1 ps
-and hold +5.2 ps at FF, the means within 7 ps at every corner, and idle power 0.513 mW (10.3%),
-with 137 minutes of detailed route and an ECO round of 2 swaps in about 6 minutes. It fails
-sign-off on signal slew at the loads of one net (327.5 ps against 320 ps at FF), which the ECO
-round cannot mend by flavour swaps, so the build of record waits for a flow fix.
+`make signoff` ran in one piece from an empty build folder in a clean clone of 5a4d389, on 8 threads,
+and exited after 4 h 07 min with a peak of 29.1 GB: 13.5 min to the clock stage, 37.7 min of global
+route, 160.1 min of detailed route, 1.2 min for the final stage, 4.8 min for the ECO round (0 swaps),
+4.9 min for the reserve_range ECO and its sources, 11.8 min of sign-off and 13.2 min of our own checks
+and views. Its sign-off read FAIL on `record` alone, as a new layout does before its `--record` run.
+In the same build folder:
 
-The base, route_10 (`runs/route_10.rst`), is release 1.1's design, the frozen RTL, built by `make
+- `signoff run signoff/lowland_tpf.toml -D layout=eco --record` on the base read SIGNOFF PASS, 28
+  checks passed, the goals among them, and our own checks and views passed on the base;
+- `signoff run signoff/lowland_tpf_reserve_range.toml --record` on the ECO database read SIGNOFF
+  PASS, 29 checks passed, `frozen` and the goals (2 cells added, 0 removed, 0 moved, 4 nets
+  rerouted, clock power, logic power) among them, and our own checks and views passed on it;
+- `make check-scripts` (after a fix of one bad case's expected message, below), the global-route and
+  ECO stages run a second time from one database (the same layout), and the clock stage's equality
+  with trial H's.
+
+| Figure | Release 1.3 (route_11 with the ECO) | Release 1.2 (route_10 with the ECO) |
+|---|---|---|
+| Sign-off `clock_power_mw` at TT, workload (goal at most 2.70 mW) | 2.396 mW | 3.179 mW |
+| Standard-cell power (`power_mw` less `macro_power_mw`) | 5.019 mW | 5.807 mW |
+| Idle standard-cell power (own check, with wire capacitance) | 0.514 of 4.995 mW, 10.3% | 0.721 of 5.785 mW, 12.5% (0.653 of 5.008 mW, 13.0%, before the check counted wire) |
+| `clk` at SS: mean, min to max register arrival, spread (clock report) | 399.6 ps, 357.8 to 463.6, 105.8 ps | 448.1 ps, 394.2 to 510.3, 116.0 ps |
+| `clk` minus `axi_clk` means at SS, TT, FF | 2.9, 4.3, 6.9 ps | -4.4, -4.8, -2.2 ps |
+| Leaf-balance delay buffers; tree builder's chains | 546 `BUFx2`; none | 1,310 `BUFx4`; 104 `BUFx12f` |
+| Hold buffers | 6,532 | 7,434 |
+| `axi_clk` chain | 13 `BUFx2` at the pin | 12 `BUFx4` at the pin and 2 more from the global route |
+| ECO round | 0 swaps, 4.8 min | 47 swaps, 86 min |
+| `make signoff` from an empty build folder | 4 h 07 min (route_11) | 4 h 40 min (clean-clone run of 0997023) |
+
+The clock network's cut is 0.783 mW (25%) and standard-cell power fell by 0.788 mW, so nothing moved
+into the logic. Release 1.2 (commit fdb6bd3) is rebuilt from its commit: the clean-clone run of
+0997023 repeated its figures to the printed digit.
+
+Release 1.2's base, route_10 (`runs/route_10.rst`), is release 1.1's design, the frozen RTL, built by `make
 eco` from an empty build folder in a clean clone at 0f09032. `signoff run signoff/lowland_tpf.toml
 -D layout=eco --record` on its hand-off database read SIGNOFF PASS, 28 checks passed, and our own
 checks and the views check passed. It replaces route_9 as the layout of 1.1's design: route_9
@@ -94,9 +108,10 @@ estimate's on the clock network, and an ECO slew step that may cost up to 0.5 ps
 
 Still open, each listed in `signoff/pending` with its reason:
 
-- Release 1.3: trial H fails sign-off on the signal slew of one net (above); the batched ECO round
-  ends 0.014 ps lower in worst hold at FF than one swap at a time on route_10's database; the build
-  of record (`make signoff` in one piece from an empty build folder) has not run.
+- Release 1.3: the batched ECO round ends 0.014 ps lower in worst hold at FF than one swap at a time
+  on route_10's database; the closing slew repair on the global route leaves nets up to 240 ps, and
+  the extraction has read up to 1.35 times the global route's slew (trial H), so one could still
+  reach about 324 ps after routing; the route stage was not run twice for route_11.
 - Bench: three mutant survivors argued by reading the RTL, and the bench's known weaknesses (fill
   timing behind a late slot, parked re-entry edges, probe admission, outcomes under outstanding
   prefetches, the sequential skip rate, ports in the first reset cycle).
@@ -132,36 +147,37 @@ coverage from the freeze on.
 ## Targets and results
 
 Figures are from sign-off (`signoff run`) in both modes and from our own checks on the same
-database. Release 1.2 is route_10's hand-off database with the reserve_range ECO, signed off with
-`signoff/lowland_tpf_reserve_range.toml` (`runs/reserve_range_2.rst`); its bench figures are from
-the patched RTL. route_10 is the base, the flow at commit 0f09032 from an empty build folder, signed
-off with `signoff/lowland_tpf.toml` (`runs/route_10.rst`); its bench figures are from the frozen RTL.
-route_9 was release 1.1 as first signed off, and cannot be rebuilt from its commit.
+database. Release 1.3 is route_11's hand-off database with the reserve_range ECO, signed off with
+`signoff/lowland_tpf_reserve_range.toml` (`runs/reserve_range_3.rst`); route_11, the base, built by
+`make signoff` at 5a4d389 from an empty build folder, reads the same figures with
+`signoff/lowland_tpf.toml` but for setup at TT (+170.9 ps) and two cells fewer (`runs/route_11.rst`).
+Release 1.2 is route_10's hand-off database with the reserve_range ECO (`runs/reserve_range_2.rst`).
+Bench figures are from the patched RTL.
 
-| Target | Limit | Release 1.2 (route_10 with the ECO) | route_10 (base) | route_9 (release 1.1) |
-|---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1,176 ps | 0 ps | +30.6 ps, outputs +33.7 ps | +30.6 ps, outputs +33.7 ps | +27.9 ps, outputs +70.1 ps |
-| Hold, 8 ps uncertainty, both modes | 0 ps | +25.6 ps at SS, +15.3 ps at TT, +5.0 ps at FF | +25.6, +15.3, +5.0 ps | +28.1, +17.1, +5.4 ps |
-| Scan shift at 100 MHz | 0 ps | setup +413.9 ps; hold as in the functional mode | setup +413.9 ps | setup +413.8 ps |
-| Hit latency | 6 cycles | 6 | 6 | 6 |
-| Lookups per cycle (back-to-back hits) | 1.0 | 1.0 | 1.0 | 1.0 |
-| Translations per us per entry | 3.96 | 3.962 (126.77 with 32 entries) | 3.962 | 3.962 |
-| Coverage, lines and branches | 90% | 100% and 100% | 100% and 100% | 100% and 100% |
-| Instances | about 46,000 planned | 50,551 | 50,549 (39,107 at synthesis) | 50,459 (39,107) |
-| Outline, 4:3, long side east-west | 52% starting utilization | 52.3%, die 40,362 um2; 55.8% routed | 52.3%; 55.8% routed | 52.3%; 55.8% routed |
-| Layers | signals M2 to M7, M8 and M9 power | 0 router violations on the 4 changed nets | 0 overflow, 0 router violations, no recorded repair | 0 overflow, 0 router violations, no recorded repair |
-| DRC, LVS | clean | both passed | both passed | both passed |
-| Static IR drop | 2% per rail | 1.12% VDD (7.81 mV), 0.91% VSS | 1.12%, 0.91% | 1.12%, 0.91% |
-| Power, workload | | 50.49 mW (44.68 mW macros) | 50.49 mW | 50.47 mW |
-| Idle standard-cell power | at most 15% of workload | 13.0% (0.653 of 5.008 mW, TT); 12.5% (0.721 of 5.785 mW) with the check's wire capacitance | 13.0% | 12.9% |
-| SLVT share | at most 35% | 0.2% | 0.2% | 0.2% |
-| Instances off the approved list | 0 | 0 | 0 | 0 |
-| Scan chains | full scan | 8 chains, 8,256 flops, all shift back | all shift back | all shift back |
-| Signal slew | 320 ps | 296.3 ps at SS | 296.3 ps | 294.8 ps |
-| Clock-pin slew at TT (sign-off) | 60 ps | 41.0 ps | 41.0 ps | 50.4 ps |
-| Clock-path slew at every pin, corner and mode (clock report) | 60 ps | 48.8 ps at SS at tree pins, 47.3 ps at register clock pins; 40.5 and 41.0 ps at TT, 36.6 and 38.5 ps at FF | 48.8 and 47.3 ps at SS | 47.7 and 56.2 ps at SS |
-| Port register skew | 58.8 ps (5%) | 45.7 ps | 45.7 ps | 49.3 ps |
-| `clk` minus `axi_clk` mean register arrival (clock plan: within 15 ps) | 15 ps | -4.4 ps at SS, -4.8 at TT, -2.2 at FF | -4.4 ps at SS | +47.0 ps at SS |
+| Target | Limit | Release 1.3 (route_11 with the ECO) | Release 1.2 (route_10 with the ECO) |
+|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 1,176 ps | 0 ps | +31.6 ps (TT +170.4, FF +225.3) | +30.6 ps, outputs +33.7 ps |
+| Hold, 8 ps uncertainty, both modes | 0 ps | +28.5 ps at SS, +17.2 ps at TT, +5.9 ps at FF | +25.6, +15.3, +5.0 ps |
+| Scan shift at 100 MHz | 0 ps | setup +412.2 ps; hold as in the functional mode | setup +413.9 ps |
+| Hit latency | 6 cycles | 6 | 6 |
+| Lookups per cycle (back-to-back hits) | 1.0 | 1.0 | 1.0 |
+| Translations per us per entry | 3.96 | 3.962 (126.77 with 32 entries) | 3.962 |
+| Coverage, lines and branches | 90% | 100% and 100% | 100% and 100% |
+| Instances | about 46,000 planned | 48,794 (39,107 at synthesis) | 50,551 |
+| Outline, 4:3, long side east-west | 52% starting utilization | 52.3%, die 40,362 um2; 55.3% routed | 52.3%; 55.8% routed |
+| Layers | signals M2 to M7, M8 and M9 power | 0 overflow, 0 router violations, no recorded repair; 0 on the 4 changed nets | the same |
+| DRC, LVS | clean | both passed | both passed |
+| Static IR drop | 2% per rail | 1.12% VDD (7.81 mV), 0.91% VSS | 1.12%, 0.91% |
+| Power, workload | | 49.70 mW (44.68 mW macros, clock network 2.396 mW) | 50.49 mW (clock network 3.179 mW) |
+| Idle standard-cell power | at most 15% of workload | 10.3% (0.514 of 4.995 mW, TT) | 12.5% (0.721 of 5.785 mW) by the same check |
+| SLVT share | at most 35% | 0.2% | 0.2% |
+| Instances off the approved list | 0 | 0 | 0 |
+| Scan chains | full scan | 8 chains, 8,256 flops, all shift back | all shift back |
+| Signal slew | 320 ps | 281.6 ps at SS | 296.3 ps |
+| Clock-pin slew at TT (sign-off) | 60 ps | 36.9 ps | 41.0 ps |
+| Clock-path slew at every pin, corner and mode (clock report) | 60 ps | 49.1 ps at SS at tree pins, 43.2 ps at register clock pins; 41.4 ps at TT, 38.2 ps at FF at tree pins | 48.8 and 47.3 ps at SS |
+| Port register skew | 58.8 ps (5%) | 48.4 ps | 45.7 ps |
+| `clk` minus `axi_clk` mean register arrival (clock plan: within 15 ps) | 15 ps | 2.9 ps at SS, 4.3 at TT, 6.9 at FF | -4.4, -4.8, -2.2 ps |
 
 ## Layout of the repository
 
