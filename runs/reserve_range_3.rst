@@ -144,3 +144,37 @@ Own checks and views
 
 The views in ``build/lowland_tpf/views`` are release 1.3's hand-off views. The idle check reads
 0.5137 of 4.9953 mW, 10.3% (release 1.2 by the same check: 0.7214 of 5.7847 mW, 12.5%).
+
+Release
+-------
+
+``signoff run signoff/lowland_tpf_reserve_range.toml --release -j 8`` in a clean clone of 09f7af2
+(which holds both ``--record`` runs' rows), whose build folder is a link to the build of record's,
+passed with nothing open, 12 minutes::
+
+    SIGNOFF PASS lowland_tpf_reserve_range: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``record`` passed there: every figure within its bar of the rows that the ``--record`` runs wrote.
+
+Bad cases
+---------
+
+``make check-scripts`` in a clone of 38aee0c linked to the same build folder, on route_11's placement
+and clock-stage databases and this ECO's DEF and views, 17 minutes: each of the 21 bad cases in
+``tests/cases`` failed its check as it must (two for the ECO's comparison, seven for the views, three
+for the cell list, two for the scan chains, one each for the reset check and utilization, three for
+the clock report, one for idle power, one for the clock-power table). The first run, in the build
+clone at 5a4d389, stopped on the views' early-model case: it failed the check, on the early model
+differing from flat timing by 23.9 ps, but its expected message allowed 24 to 25 ps, with no room for
+the model's own 1.1 ps on this layout. 38aee0c widens it to 23 to 26 ps.
+
+What failed or went unchecked
+-----------------------------
+
+``make signoff``'s own sign-off call failed ``record`` before the ``--record`` runs, as any new layout
+does. The script's branches for a reserve register behind a clock gate and for a decode that loads
+rather than holds did not run, since this netlist has neither. The ECO database keeps pin access
+points only for the changed nets, and the router's rule check was run on the route region only (10
+markers on both databases), not on the whole die read back. The lock compares the locked files for
+this configuration but does not check that it includes the locked limits, which it does by its first
+line.

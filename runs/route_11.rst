@@ -312,5 +312,6 @@ What failed or went unchecked
 ``make check-scripts`` failed once on route_11's views: the early-model bad case read 23.9 ps where
 its expected message allowed 24 to 25 ps; the case had failed the check, but the pattern left no
 room for the model's own 1.1 ps. The pattern now allows 23 to 26 ps (38aee0c), and the whole bad-case
-run was repeated (``reserve_range_3.rst``). The CI run of 31e9857 ran beside the first ten minutes of
+run, repeated in a clone of 38aee0c, saw all 21 cases fail as they must (``reserve_range_3.rst``).
+The route stage was not run twice. The CI run of 31e9857 ran beside the first ten minutes of
 detailed routing, niced.

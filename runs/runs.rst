@@ -209,7 +209,7 @@ after the clock stage. Area is the standard-cell area without taps, fill or macr
      - 7,141
      - 48,792
    * - `reserve_range_3 <reserve_range_3.rst>`_
-     - route_11's hand-off database with the reserve_range ECO (patched RTL, in the same make signoff)
+     - route_11's hand-off database with the reserve_range ECO (patched RTL, in the same make signoff); release 1.3, --release passed at 09f7af2
      - sign-off of the ECO configuration (--record), PASS, 29 passed, frozen and goals among them; own checks and views pass
      - +31.6
      - 0

@@ -11,8 +11,11 @@ SRAM macros.
 
 ## Status
 
-**Release 1.3** is layout route_11 with the reserve_range ECO (`runs/route_11.rst`,
-`runs/reserve_range_3.rst`). It cuts the clock network's power and changes nothing else that a user
+**Release 1.3 is commit 09f7af2**: layout route_11 with the reserve_range ECO (`runs/route_11.rst`,
+`runs/reserve_range_3.rst`). `signoff run signoff/lowland_tpf_reserve_range.toml --release` in a
+clean clone of 09f7af2, its build folder linked to the build of record's, read SIGNOFF PASS, 30
+checks passed, `record` within its bars, with nothing open, and the views in that build folder are
+the hand-off views. Release 1.2 (fdb6bd3) is superseded as the hand-off. It cuts the clock network's power and changes nothing else that a user
 of the block sees: the RTL, the netlist's logic (`synth.v` byte for byte as release 1.2's), the
 constraints' limits and every target are those of release 1.2, whose reserve_range ECO its script
 applied again to the new base. The clock stage now takes the tree builder's delay chains out and
@@ -34,9 +37,13 @@ In the same build folder:
 - `signoff run signoff/lowland_tpf_reserve_range.toml --record` on the ECO database read SIGNOFF
   PASS, 29 checks passed, `frozen` and the goals (2 cells added, 0 removed, 0 moved, 4 nets
   rerouted, clock power, logic power) among them, and our own checks and views passed on it;
-- `make check-scripts` (after a fix of one bad case's expected message, below), the global-route and
-  ECO stages run a second time from one database (the same layout), and the clock stage's equality
-  with trial H's.
+- `make check-scripts` in a clone of 38aee0c linked to the same folder: each of the 21 bad cases
+  failed its check as it must. A first run had stopped on the early-model case, which read 23.9 ps
+  where its expected message allowed only 24 to 25 ps; the message now allows the model's own
+  1.1 ps either way;
+- the global-route and ECO stages, run a second time from one database at 8 threads, wrote the same
+  layout, and the clock stage wrote the same database as trial H's from the same placement; the
+  route stage was not run twice.
 
 | Figure | Release 1.3 (route_11 with the ECO) | Release 1.2 (route_10 with the ECO) |
 |---|---|---|
