@@ -62,6 +62,14 @@ The clock network's cut is 0.783 mW (25%) and standard-cell power fell by 0.788 
 into the logic. Release 1.2 (commit fdb6bd3) is rebuilt from its commit: the clean-clone run of
 0997023 repeated its figures to the printed digit.
 
+Release 1.2 brought the one functional change since release 1.1, which release 1.3 keeps: a
+`PREFETCH_RESERVE` write whose bits [5:0] exceed 31 is ignored and answered `OKAY` (see the
+interface document); release 1.1 stored its bits [4:0], so a write of 32 stored 1. The change is a
+functional ECO on the base's signed-off layout (specification, Functional ECO): two cells added
+(`INVx1_ASAP7_75t_R`, `OR2x2_ASAP7_75t_R`), none removed, resized or moved, four nets rerouted by the
+router with every other net held. The bench's checks of it failed on the frozen RTL (14 errors) and
+pass on the patched one.
+
 Release 1.2's base, route_10 (`runs/route_10.rst`), is release 1.1's design, the frozen RTL, built by `make
 eco` from an empty build folder in a clean clone at 0f09032. `signoff run signoff/lowland_tpf.toml
 -D layout=eco --record` on its hand-off database read SIGNOFF PASS, 28 checks passed, and our own
