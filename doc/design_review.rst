@@ -52,8 +52,10 @@ runs are named by their ``+test`` argument, and protocol model runs by their ``m
      - With ``prefetch_reserve`` = 2 probes keep only 30 of 32 entries busy (3.72 per entry), and an
        entry freed at the fill's release waits for a later probe.
      - The reserve applies only while a demand miss is parked. An entry released at L2 is free for
-       the probe in the next slot, and the candidate queue holds its head while no entry is free,
-       so a probe is ready for every release. The turnaround is seven cycles.
+       the probe in the next slot, and the candidate queue holds its head while no entry is free, so
+       a probe is ready for almost every release. The turnaround is seven cycles when the probe
+       rides the slot after the fill, and nine or ten when a demand lookup owns that slot. The
+       workload run meets the goal as an average.
      - ``workload`` (``translations_per_us``, ``miss_entries``)
    * - R5
      - high
@@ -161,8 +163,9 @@ runs are named by their ``+test`` argument, and protocol model runs by their ``m
      - An entry takes more than eight cycles from its fill to its next fetch, so the sustained rate
        falls below 3.96 per entry.
      - A probe in the slot after the fill takes the released entry one cycle after the release.
-       The next fetch is sampled at edge 7 after the fill's, or 8 when the probe rides the first
-       wake-up slot.
+       The next fetch is sampled at edge 7 after the fill's. A demand lookup in the slot after the
+       fill holds the probe back by its entry credit, to edge 9 or 10, so the sustained rate meets
+       the goal only as an average (workload run: 3.962).
      - ``workload`` (``translations_per_us``)
    * - S5
      - high

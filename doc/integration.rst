@@ -87,17 +87,16 @@ from flops, so no path runs through the block from an input to an output.
 Clocks
 ------
 
-``clk`` (850 MHz, 1,176 ps) and ``axi_clk`` (425 MHz, 2,352 ps) must come from the same source,
-with the rising edges of ``axi_clk`` on every other rising edge of ``clk``. Paths between the two
-clocks are timed inside the block as one ``clk`` period, with no synchronizer, so the skew between
-the two clocks at the block pins must stay within 20 ps. The block's constraints add those 20 ps to
-the uncertainty of every path between the clocks in both directions. Both trees inside the block
-are built to the same insertion delay by the clock stage, and balanced again on the global route.
-On the signed-off layout of release 1.3 (run route_11 with the reserve_range ECO) the mean arrival
-at the registers is 399.6 ps on ``clk`` and 396.7 ps on ``axi_clk`` at SS, 293.1 and 288.8 ps at
-TT, and 232.4 and 225.5 ps at FF (release 1.2: 448.1 and 452.6, 330.8 and 335.6, 264.3 and
-266.5 ps), so a top that balanced its clock pins to release 1.2 must balance them again, and the block's sign-off times the paths between the clocks with
-these arrivals. The top balances its clock pins to these insertion delays.
+``clk`` (850 MHz, 1,176 ps) and ``axi_clk`` (425 MHz, 2,352 ps) must come from the same source, with
+the rising edges of ``axi_clk`` on every other rising edge of ``clk``. Paths between the two clocks
+are timed inside the block as one ``clk`` period, with no synchronizer, so the skew between the two
+clocks at the block pins must stay within 20 ps. The block's constraints add those 20 ps to the
+uncertainty of every path between the clocks in both directions. Both trees inside the block are
+built to the same insertion delay by the clock stage, and balanced again on the global route. On the
+signed-off layout of release 1.3 (run route_11 with the reserve_range ECO) the mean arrival at the
+registers is 399.6 ps on ``clk`` and 396.7 ps on ``axi_clk`` at SS, 293.1 and 288.8 ps at TT, and
+232.4 and 225.5 ps at FF, and the block's sign-off times the paths between the clocks with these
+arrivals. The top balances its clock pins to these insertion delays.
 
 Hold inside the block keeps +28.5 ps at SS, +17.2 ps at TT and +5.9 ps at FF in both modes (release 1.3).
 This is the margin that the top has for the block's own paths. Flat timing at the top usually reads
@@ -140,11 +139,10 @@ the block.
 
 On release 1.3's layout sign-off measured 49.70 mW on the sustained workload at TT: 44.68 mW in the
 macros, by their stated loads and Liberty, and 5.02 mW in standard cells, of which 2.40 mW in the
-clock network (release 1.2: 50.49, 5.81 and 3.18 mW). Leakage is 1.47 mW, all but 0.05 mW of it in the
-macros. Over the die of 40,362 um2 that is 1.23 W/mm2. The static drop with the bumps as the only
-sources was 1.12% on VDD (7.81 mV, at the sequential detector's macro) and 0.91% on VSS. The idle
-standard-cell power is 10.3% of the workload's (0.514 of 4.995 mW, the project's own check with wire
-capacitance, typical corner; release 1.2: 12.5%).
+clock network. Leakage is 1.47 mW, all but 0.05 mW of it in the macros. Over the die of 40,362 um2
+that is 1.23 W/mm2. The static drop with the bumps as the only sources was 1.12% on VDD (7.81 mV, at
+the sequential detector's macro) and 0.91% on VSS. The idle standard-cell power is 10.3% of the
+workload's (0.514 of 4.995 mW, the project's own check with wire capacitance, typical corner).
 
 
 Hand-off

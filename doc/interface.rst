@@ -378,7 +378,8 @@ The block decides two cycles ahead which operation owns each slot of its pipelin
 ``lookup_req_ready`` is high in cycle *n* - 1 exactly when the slot of cycle *n* is open to a
 demand lookup. ``lookup_req_ready`` is low in cycle *n* - 1 when any of these holds:
 
-- the core is in reset or runs its tag walk (after a reset or in a flush), or a flush is pending;
+- the core is in reset or runs its tag walk (after a reset or in a flush), or a flush is pending,
+  from the cycle after the flush write takes effect;
 - slot *n* belongs to a fill, to one of the four wake-up slots that follow a fill, or to a parked
   miss that re-enters;
 - the park rule below would not leave a park slot for the lookup.
@@ -404,16 +405,26 @@ Hints
 
 The block holds at most three hints at once. A hint is held from its sampling edge until it has
 been turned into prefetch candidates, that is until its last candidate has been pushed into the
-candidate queue or dropped. A hint with ``hint_length`` = 0 is held for one cycle only, and while
-``prefetch_enable`` is 0 a hint is let go once it has updated the detectors. ``hint_ready`` for
-cycle *n* + 1 is high only if the hints held in cycle *n*, plus the hint that may be sampled at edge
-*n* + 1 (one whenever ``hint_ready`` is high in cycle *n*), plus one, is at most three. So a hint
-that expands into many candidates closes the port only once two more hints are behind it.
+candidate queue or dropped. ``hint_ready`` for cycle *n* + 1 is high only if the hints held in
+cycle *n*, plus the hint that may be sampled at edge *n* + 1 (one whenever ``hint_ready`` is high in
+cycle *n*), plus one, is at most three. So a hint that expands into many candidates closes the port
+only once two more hints are behind it.
+
+Hints are expanded in the order they are taken, each in a turn of its own. A hint sampled at edge
+*h* starts its turn in cycle *h* + 5, or in the cycle after the turn of the hint ahead of it ends if
+that is later. A hint with candidates pushes one per cycle into the candidate queue (a candidate
+that finds the queue full is dropped instead), its turn ends with its last push, and it is held
+through that cycle. The turn of a hint without candidates is one cycle without a push, and the hint
+is held through the cycle before it, so alone it is held through cycle *h* + 4. A hint that finds
+``prefetch_enable`` at 0 in cycle *h* + 3 takes no turn and is held through that cycle, and a hint
+with ``hint_length`` = 0 is held through cycle *h* only. A candidate pushed in cycle *p* can enter
+L0 from cycle *p* + 1.
 
 ``hint_ready`` is also low while the core is in reset or walks its tags, and while a flush is
-pending or running. A hint with ``hint_length`` = 0 is accepted and counted (counter 10) and has no
-other effect. Hints have no response. Their effect is visible only as fetch requests and in the
-counters. Which lines a hint turns into probes is given in the specification under *Prefetch*.
+pending or running, from two cycles after the flush write takes effect. A hint with
+``hint_length`` = 0 is accepted and counted (counter 10) and has no other effect. Hints have no
+response. Their effect is visible only as fetch requests and in the counters. Which lines a hint
+turns into probes is given in the specification under *Prefetch*.
 
 Fetch requests
 ~~~~~~~~~~~~~~
@@ -437,10 +448,10 @@ ended, and during the tag walk of a flush. A fill sampled at edge *a* leaves the
 enter the pipeline at least six cycles apart, so the port takes at most one of them in six cycles
 in steady state. A stray fill always leaves the register at the next edge.
 
-``fill_ready`` follows the walk one cycle late. At the start of a flush walk it is still high in
-the first cycle in which ``walk_busy`` (``STATUS[0]``) is high, so one fill can be sampled at the
-edge that ends that cycle. That fill is stray, because a flush walk starts only when no entry is
-pending.
+``fill_ready`` follows ``walk_busy`` (``STATUS[0]``) one cycle late. At the start of a flush walk
+it is still high in the first cycle in which ``walk_busy`` is high, so one fill can be sampled at
+the edge that ends that cycle. That fill is stray, because a flush walk starts only when no entry
+is pending. At the end of every walk ``fill_ready`` rises one cycle after ``walk_busy`` falls.
 
 A fill sampled at edge *a* normally owns pipeline slot *f* = *a* + 2. It is later only when the
 previous fill's slot is less than six cycles before, or a walk owns the slot. The fill installs
@@ -465,13 +476,18 @@ order. The write takes effect, and ``bvalid`` rises, at the edge after the later
 transfers. ``awready`` is low from a write address transfer until the B transfer of that write, and
 ``wready`` likewise from a write data transfer. A read takes the register value in the cycle that
 starts at its address transfer, and ``rvalid`` rises at the edge that ends that cycle. ``arready``
-is low from the read address transfer until the R transfer. So the slave handles one write and
-one read at a time, and a write and a read can be in progress together. Responses are ``OKAY``
-(``2'b00``) or ``SLVERR`` (``2'b10``). ``s_axi_awprot`` and ``s_axi_arprot`` are ignored, and so
-are address bits [1:0]. Every writable field sits in byte 0, so a write changes a register only
-when ``wstrb[0]`` is high, and the other strobes have no effect. While the AXI reset acts (see
-*Reset at the ports*), ``awready``, ``wready`` and ``arready`` are low and ``bvalid`` and ``rvalid``
-are low.
+is low from the read address transfer until the R transfer. So the slave handles one write and one
+read at a time, and a write and a read can be in progress together. Responses are ``OKAY``
+(``2'b00``) or ``SLVERR`` (``2'b10``). ``s_axi_awprot`` and ``s_axi_arprot`` are ignored, and so are
+address bits [1:0]. Every writable field sits in byte 0, so a write changes a register only when
+``wstrb[0]`` is high, and the other strobes have no effect. While the AXI reset acts (see *Reset at
+the ports*), ``awready``, ``wready`` and ``arready`` are low and ``bvalid`` and ``rvalid`` are low.
+
+An ``axi_clk`` cycle holds two ``clk`` cycles, and core state can change between them. ``STATUS``,
+``CONTROL[1]`` and the counters are read as they stand in the last ``clk`` cycle before the
+``axi_clk`` edge that ends the read's cycle. A flush write is judged at the same point before the
+edge where it takes effect, so outside a core reset it is ignored exactly when a read of ``CONTROL``
+in that cycle returns bit 1 set.
 
 
 Registers
@@ -527,9 +543,7 @@ reset values at an AXI reset, and ``STATUS`` and the counters follow the core re
      - RW
      - 2
      - [4:0] entries kept for demand misses while one is parked, 1 to 31. A write whose bits [4:0]
-       are 0 stores 1. A write whose bits [5:0] exceed 31 is ignored (``OKAY``), as for
-       ``PAGE_SHIFT``. Release 1.1 and earlier checked only bits [4:0], so there a write of 32 to 63
-       stored its bits [4:0] (32 stored 1, 34 stored 2).
+       are 0 stores 1. A write whose bits [5:0] exceed 31 is ignored (``OKAY``).
    * - 0x018
      - ``MISS_ENTRIES``
      - RO
@@ -599,10 +613,12 @@ Addresses 0x01C to 0x0FC and 0x160 to 0xFFC are unmapped.
 Once the block is idle, counter 0 equals the sum of counters 1, 2 and 3, because each lookup ends
 in exactly one hit, allocation or merge.
 
-A flush is started by writing ``CONTROL`` with bit 1 set. The write is ignored while a flush is
-pending or running and while the core is in reset. From the write onward ``CONTROL[1]`` reads 1,
-and ``STATUS[1]`` reads 1 once the core has taken the request, until the walk that ends the flush
-has finished. ``prefetch_enable`` is written by the same write.
+A flush is started by writing ``CONTROL`` with bit 1 set, and ``prefetch_enable`` is written by the
+same write. From the write onward ``CONTROL[1]`` reads 1, and ``STATUS[1]`` reads 1 once the core
+has taken the request, until the walk that ends the flush has finished. For a ``CONTROL`` write with
+bit 1 set while a flush is pending or running, or while the core is in reset, only the flush request
+is ignored, and ``prefetch_enable`` is still written. A flush written during the walk after a core
+reset is taken, and its walk follows that one.
 
 
 Where requests meet
@@ -665,13 +681,20 @@ Each has one outcome, or the order is free and either outcome is correct.
      - Hints are processed in the order they are accepted. A hint sees every detector update made
        by the hints to its queue accepted before it, however close they are. Hints to different
        queues do not interact, and the order of their fetch requests is free.
+   * - Register write against a hint in flight
+     - A hint sampled at edge *h* uses ``PAGE_SHIFT`` as it stands in cycle *h*,
+       ``PREFETCH_DISTANCE`` in cycle *h* + 2 and ``prefetch_enable`` in cycle *h* + 3. A hint that
+       finds ``prefetch_enable`` at 1 then pushes every candidate, even if the bit is cleared later.
    * - AXI access against core reset
      - Accesses complete normally. From three ``clk`` cycles after ``rst_n`` falls until the walk
        after the reset has ended, every counter reads 0 and ``STATUS[0]`` reads 1. ``CONTROL``,
        ``PAGE_SHIFT``, ``PREFETCH_DISTANCE`` and ``PREFETCH_RESERVE`` keep their values, and writes
        to them take effect. A flush written while the core is in reset is ignored, and a flush that
-       was pending or running is abandoned, so ``CONTROL[1]`` and ``STATUS[1]`` read 0. Within three
-       ``clk`` cycles of either edge of ``rst_n`` the order is free.
+       was pending or running is abandoned, so ``CONTROL[1]`` and ``STATUS[1]`` read 0. A flush
+       written during the walk after a core reset is taken, and its walk follows that one.
+       ``STATUS[0]`` then reads 0 for one cycle between the two walks, and ``lookup_req_ready`` and
+       ``hint_ready`` stay low. Within three ``clk`` cycles of either edge of ``rst_n`` the order is
+       free.
    * - AXI write against read of one register
      - A read returns the written value when the later of the write's address and data transfers
        was sampled at an earlier ``axi_clk`` edge than the read address, and the old value
@@ -683,11 +706,16 @@ Each has one outcome, or the order is free and either outcome is correct.
      - ``lookup_req_ready`` and ``hint_ready`` are low from at most eight ``clk`` cycles after the
        later of the write address and write data transfers, until the flush ends. Lookups accepted
        before then, and parked ones, still allocate, are fetched and filled, and are answered
-       normally. Fills are taken while entries are pending. No probe allocates, and the prefetch
-       candidates wait unused until the walk starts and discards them. When no entry is pending
-       and the park buffer and the first three pipeline stages are empty, the tags and the
-       detector states are walked to invalid (256 cycles). Then ``flush_busy`` falls and the ports
-       reopen. The first lookup to any line after the flush misses.
+       normally. Fills are taken while entries are pending. From the cycle in which the flush
+       write takes effect no probe enters L0, and from the next cycle none allocates. A probe
+       already in L2 then still allocates, and its fetch and fill complete before the walk. Hints
+       already accepted are still expanded and push into the candidate queue, where the candidates
+       wait unused, and a candidate that finds the queue full is dropped and counted (counter 11).
+       The walk discards the queue and any hint not yet expanded. When no entry is pending and the park buffer and the first
+       three pipeline stages are empty, the tags and the detector states are walked to invalid
+       (256 cycles). At its end ``STATUS[0]`` and ``STATUS[1]`` fall together, and one cycle later
+       ``lookup_req_ready``, ``hint_ready`` and ``fill_ready`` rise together, 259 cycles after
+       ``STATUS[0]`` rose. The first lookup to any line after the flush misses.
 
 
 Reset at the ports
@@ -701,9 +729,11 @@ From three ``clk`` cycles after ``rst_n`` falls, ``lookup_req_ready``, ``hint_re
 walk has ended. The other ``clk`` outputs take the values in the Reset column of the port table at
 the same time. Lookups, hints and fills taken before then are dropped, and a lookup that had not
 been answered gets no response. The walk ends at most 264 ``clk`` cycles after the first ``clk``
-edge at which ``rst_n`` is high, and the first lookup after it is taken at the first edge where
-``lookup_req_ready`` is high. Every line is then invalid, every counter reads 0 and every detector
-is cleared. The register values in ``axi_clk`` are kept.
+edge at which ``rst_n`` is high. At its end ``lookup_req_ready`` rises first, ``STATUS[0]`` falls
+one cycle later, and ``hint_ready`` and ``fill_ready`` rise two cycles after ``lookup_req_ready``.
+The first lookup after the walk is taken at the first edge where ``lookup_req_ready`` is high.
+Every line is then invalid, every counter reads 0 and every detector is cleared. The register
+values in ``axi_clk`` are kept.
 
 From three ``axi_clk`` cycles after ``axi_rst_n`` falls until two ``axi_clk`` cycles after it
 rises, the AXI port takes no transfer and drives no response, and its outputs hold the values in

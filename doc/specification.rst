@@ -123,7 +123,8 @@ lookup sampled at edge *t* is in the port register during cycle *t*, so its slot
      - Slot reserved. Tags unused, so a probe may ride along.
    * - L1
      - *t* + 1
-     - Four tags compared. Hit and way registered. Pseudo-LRU updated on a hit.
+     - Four tags compared. Hit and way registered. Pseudo-LRU updated on a demand or re-entry
+       hit.
      - Carried.
      - Carried.
    * - L2
@@ -170,11 +171,9 @@ checks each of them.
    count is kept in flops and read at the fill's L2 in cycle *f* + 2, after the last merge has
    counted itself at edge *f* + 2.
 
-A fill never writes a line that an operation ahead of it still reads. An operation ahead of the
-fill that hit the victim way read that way's data in its own L2, which is at least one cycle
-before the fill's data write in its L2. Note that the pseudo-LRU update of a hit in L1 is not
-seen by a fill in L0 in the same cycle. The fill may then evict the line just hit, which costs a
-later miss but is always correct.
+A fill never writes a line that an operation ahead of it still reads. An operation ahead of the fill
+that hit the victim way read that way's data in its own L2, which is at least one cycle before the
+fill's data write in its L2.
 
 
 L0 schedule
@@ -203,11 +202,11 @@ the schedule is decided. Wake-up slots without a waiter become bubbles. Slot *f*
 anything except another fill. Fills are at least six slots apart, so the wake-up slots of two
 fills never overlap and one waiter register serves them.
 
-A slot that is open to demand but gets no lookup (``lookup_req_valid`` low at edge *n*) may go to
-a probe, and so may each wake-up slot, because a wake-up uses neither the tags nor the
-miss-status compare. A probe never rides a fill, walk or re-entry slot. The candidate queue head
-sits in a register, so the choice between demand and probe in L0 is a mux on the registered
-demand valid.
+A slot that is open to demand but gets no lookup (``lookup_req_valid`` low at edge *n*) may go to a
+probe, and so may each wake-up slot, because a wake-up uses neither the tags nor the miss-status
+compare. A probe may also take a slot that only the park rule closed to demand. A probe never rides
+a fill, walk or re-entry slot. The candidate queue head sits in a register, so the choice between
+demand and probe in L0 is a mux on the registered demand valid.
 
 An entry that a fill releases at L2 is free for an operation at L2 in the next cycle. A probe in
 slot *f* + 1 therefore takes the entry that the fill in slot *f* has just released. The entry
@@ -234,8 +233,15 @@ turnaround is then, for a fill sampled at edge 0:
    * - edge 7
      - fetch sampled by the host read engine (with ``fetch_ready`` high)
 
-A probe that rides the first wake-up slot (*f* + 2) samples its fetch at edge 8. The turnaround
-beyond the host read is therefore seven cycles, and at most eight when a probe is waiting.
+The turnaround beyond the host read is therefore seven cycles. The probe still needs the entry
+credit (see *Candidate queue and probes*), in which the fill in L1 or L2 counts as a free entry and
+every demand lookup in L1 as one taken. When a demand lookup owns slot *f* + 1, the probe is held
+back in *f* + 2 and enters in *f* + 3 if that lookup hits, or in *f* + 4 if it merges, so the
+turnaround is nine or ten cycles. A lookup that misses and allocates takes the released entry
+itself, seven cycles after the fill. A probe rides the first wake-up slot only when another entry is
+free as well, and then samples its fetch at edge 8. The turnaround is longer still when the probe at
+the head is dropped at L2, because its line is installed or pending, or is held back by the reserve
+while a demand miss is parked.
 
 The miss-status entry that an allocation will take is chosen a cycle ahead, as a registered
 select: the next select is the next free entry other than the current one when the current cycle
@@ -337,9 +343,10 @@ The compare may start at L1 against the table and be corrected at L2 for the ent
 the entry released at the edge between, provided the result equals a compare made at L2. This takes
 the 62-bit compare against every entry off the L2 decision path.
 
-A demand miss or re-entry may take any free entry. A probe may take a free entry only while no
-flush is pending, and while a demand miss is parked only if more than ``prefetch_reserve`` entries
-are free. A probe that hit in the tags at L1 is dropped at L2 without a compare.
+A demand miss or re-entry may take any free entry. A probe may take a free entry only while no flush
+is pending (see *Walk and flush*), and while a demand miss is parked only if more than
+``prefetch_reserve`` entries are free. A probe that hit in the tags at L1 is dropped at L2 without a
+compare.
 
 The entry that an allocation takes is named by a select register, chosen a cycle ahead from the
 free entries (lowest index first). When the current cycle allocates, the next select is the
@@ -359,10 +366,10 @@ Fetch issue
 ~~~~~~~~~~~
 
 An allocation at L2 loads ``fetch_valid``, ``fetch_id``, ``fetch_key`` and ``fetch_line`` at the
-next edge when the fetch register is empty or is emptied at that edge. Otherwise it sets the
-entry's fetch-pending bit, and a picker loads the lowest-numbered pending entry into the register
-whenever it is free. The allocation path has priority over the picker for the register. The
-requested bit is set one edge after the edge where the fetch is sampled.
+next edge when the fetch register is empty or is emptied at that edge. Otherwise it sets the entry's
+fetch-pending bit, and a picker loads the lowest-numbered pending entry at the next edge when the
+register is empty or is emptied at that edge. The allocation path has priority over the picker for
+the register. The requested bit is set one edge after the edge where the fetch is sampled.
 
 Release
 ~~~~~~~
@@ -382,18 +389,18 @@ stray, and a fill sampled one edge later is the first that counts. The message m
 of the two must be chosen (see *Protocol models*). Any other fill reserves a slot as described under
 *L0 schedule*, and its data moves into a staging register in each pair channel on its way to the
 data macros. ``fill_ready`` is a register, gated by the synchronized core reset, and high in every
-cycle in which the east-edge register is empty. It follows the walk one cycle late, so one fill can
-be taken in the first cycle of a walk; such a fill is always stray and is counted as one. A fill
-sampled at edge *a* leaves the register at edge *a* + 1 at the earliest, so the next fill can be
-sampled at edge *a* + 2, and one fill waits in the register and one sits in the staging registers at
-most.
+cycle in which the east-edge register is empty. It follows ``walk_busy`` one cycle late, so one fill
+can be taken in the first cycle of a flush walk. Such a fill is always stray and is counted as one.
+A fill sampled at edge *a* leaves the register at edge *a* + 1 at the earliest, so the next fill can
+be sampled at edge *a* + 2, and one fill waits in the register and one sits in the staging registers
+at most.
 
-When the fill is given its slot, its entry's key, line and set are registered, and the pseudo-LRU
-bits of the set are read in the cycle before L0. In L0 the fill chooses the victim way from those
-bits and writes the victim's tag word {1, key, line, 0}. In L2 it writes the line into
-the victim's data macro, reads the entry's waiter count and releases the entry. In L3 it reads the
-waiter word, which is captured in flops at L4. An erred fill writes no tag and no data, evicts
-nothing and leaves the pseudo-LRU bits, but it still reads the waiter list and releases the entry.
+When the fill is given its slot, its entry's key, line and set are registered. In L0 the fill
+chooses the victim way from the set's pseudo-LRU bits (see *Pseudo-LRU*) and writes the victim's tag
+word {1, key, line, 0}. In L2 it writes the line into the victim's data macro, reads the entry's
+waiter count and releases the entry. In L3 it reads the waiter word, which is captured in flops at
+L4. An erred fill writes no tag and no data, evicts nothing and leaves the pseudo-LRU bits, but it
+still reads the waiter list and releases the entry.
 
 The fill's way, its error bit and its line are held in a wake-up register that the fill loads at
 its L2. The next fill, six slots later at the earliest, loads it at its own L2 in cycle *f* + 8, after
@@ -412,9 +419,13 @@ Pseudo-LRU
 
 Each set has three bits in flops: *b0* selects the pair of ways (0 for ways 0 and 1, 1 for ways 2
 and 3), *b1* the way within ways 0 and 1, and *b2* within ways 2 and 3. The victim is way
-{*b0*, *b0* ? *b2* : *b1*}. A hit at L1, or a fill at L0 that installs its line, in way *w* sets *b0* to the other pair and
-the bit of *w*'s pair to the other way in it. The walk clears the bits, so the first fills after a
-reset go to way 0, then 2, then 1, then 3. The victim does not look for an invalid way.
+{*b0*, *b0* ? *b2* : *b1*}. A demand or re-entry hit at L1, or a fill at L0 that installs its line,
+in way *w* sets *b0* to the other pair and the bit of *w*'s pair to the other way in it. A probe
+that hits leaves the bits. A fill's victim reflects every hit whose L1 is before the fill's L0. A
+hit in L1 in the fill's L0 cycle updates the bits after the fill, so the fill may evict the line
+just hit, which costs a later miss but is always correct. The walk clears the bits, so the first
+fills after a reset go to way 0, then 2, then 1, then 3. The victim does not look for an invalid
+way.
 
 
 Prefetch
@@ -461,8 +472,9 @@ The sequential detector: a hint is sequential when the state is valid and ``firs
 ``last_line + prefetch_distance``, sets ``ahead_line`` to the larger of the old ``ahead_line`` and
 ``last_line + prefetch_distance``, and sets ``next_line`` to ``last_line + 1``. Any other hint
 restarts the state at this hint: valid, ``next_line = last_line + 1``, ``ahead_line = last_line``,
-and no candidate. Lines compare as unsigned 30-bit numbers, so a stream that wraps at 2^30 simply
-restarts.
+and no candidate. Lines are compared by their signed 30-bit distance from ``first_line``, which
+is the order that ``max`` and "the larger of" follow, and every sum wraps at 30 bits, so a stream
+runs on across the wrap at 2^30.
 
 A sequential hint also leaves out its own lines up to ``ahead_line``, because the runs of the
 earlier hints to its queue issued them already. Its own candidates then start at ``ahead_line + 1``,
@@ -499,14 +511,14 @@ of hints with *c* candidates each is therefore taken at about one hint every *c*
 not remove duplicate lines, because a probe for a line
 that is installed or pending is dropped at L2.
 
-The head of the queue sits in the probe register and enters L0 in a slot that the schedule leaves
-to it. It enters only while the free entries, plus the fills in L1 and L2, less the misses and
-probes in L1 and L2, exceed ``prefetch_reserve`` while a demand miss is parked, or exceed 0
-otherwise. Otherwise it waits at the head, so that candidates are not lost while the table is full
-and one is ready to take the entry that the next fill frees. No probe enters during a walk or a
-flush.
-A probe that enters can still be dropped at L2, when a miss ahead of it has taken the entry or its
-line is found installed or pending. Counter 5 counts probe allocations and counter 6 probe drops.
+The head of the queue sits in the probe register and enters L0 in a slot that the schedule leaves to
+it. It enters only while the free entries, plus the fills in L1 and L2, less every demand, re-entry
+and probe in L1 and those in L2 that missed the tags, exceed ``prefetch_reserve`` while a demand
+miss is parked, or exceed 0 otherwise. Otherwise it waits at the head, so that candidates are not
+lost while the table is full and one is ready to take the entry that the next fill frees. No probe
+enters during a walk or a flush (see *Walk and flush*). A probe that enters can still be dropped at
+L2, when a miss ahead of it has taken the entry or its line is found installed or pending. Counter 5
+counts probe allocations and counter 6 probe drops.
 
 
 Walk and flush
@@ -526,13 +538,16 @@ A flush is requested from ``tpf_csr`` by a toggle. When the core sees the toggle
 own copy it takes the request, raises ``flush_busy`` and then:
 
 1. stops new lookups and hints (``lookup_req_ready`` and ``hint_ready`` low from the next decided
-   slot) and stops probe allocation; the candidate queue and any hint being expanded wait, unused,
-   and are discarded when the walk starts;
-2. lets every accepted lookup complete: lookups in the pipeline and in the park buffer still
-   merge, allocate and park, fetches are sent and fills are taken and answered;
-3. waits until no entry is valid, and the park buffer, L0 to L2, the fetch register and the fill
-   register are empty (responses in L3 to L5 have read their data and still go out);
-4. runs the walk;
+   slot). No probe enters L0 from the cycle in which the core takes the request, and none allocates
+   from the next cycle. A probe already in L2 in that cycle still allocates, and its fetch and fill
+   complete before the walk. Hints already accepted are still expanded and push into the candidate
+   queue, where the candidates wait unused. A candidate that finds the queue full is dropped and
+   counted (counter 11). The walk discards the queue and any hint not yet expanded.
+2. lets every accepted lookup complete. Lookups in the pipeline and in the park buffer still
+   merge, allocate and park, fetches are sent and fills are taken and answered.
+3. waits until no entry is valid, and the park buffer, L0 to L2 and the fetch register are empty.
+   Responses in L3 to L5 have read their data and still go out.
+4. runs the walk.
 5. copies the toggle, lowers ``flush_busy`` and reopens the ports.
 
 A flush that stopped allocations for parked misses would never see the table empty, which is why
@@ -611,7 +626,8 @@ since the approved cell list has none.
        hint intake, the flush state and the counters. The ports close. When the synchronizer
        releases, the walk runs for 256 cycles, and then the ports reopen. ``tpf_csr`` keeps its
        register values, reads the counters as 0, clears the counter snapshots and the flush toggle,
-       and ignores a flush written meanwhile.
+       and ignores a flush written while the reset acts. A flush written during the walk after the
+       reset is taken, and its walk follows that one.
    * - ``axi_rst_n`` alone
      - ``tpf_csr`` returns to its reset state and the core sees the register defaults
        (``prefetch_enable`` 1, ``page_shift`` 12, ``prefetch_distance`` 4, ``prefetch_reserve`` 2).
@@ -750,13 +766,15 @@ next fetch from the same entry sampled:
 
 A turnaround of zero would need the next fetch in the cycle its fill arrives, which the registered
 ports exclude, since 650 ps in plus 650 ps out is more than the period. The sustained rate per entry
-is therefore 4 x 850 / (850 + 7) = 3.967 translations per microsecond, 127 M/s at 32 entries, and
-3.963 when the probe rides the first wake-up slot (eight cycles). The goal is 3.96. The rate holds
-only while a probe or demand miss is ready for every released entry, which the hint-driven workload
-provides. A parked miss re-enters in slot *f* + 1 like a probe, so a release that goes to it has the
-same turnaround. The margin is small. In the workload run the losses are candidates dropped from a full
-candidate queue (632 in the run) and parked demand misses, which hold probes back by
-``prefetch_reserve``.
+is therefore 4 x 850 / (850 + 7) = 3.967 translations per microsecond, 127 M/s at 32 entries. The
+goal is 3.96. A release with a demand lookup in the slot behind its fill takes nine or ten cycles
+(see *L0 schedule*), which alone would give 3.958 or 3.954, so the goal is met only as an average
+over releases. The rate also needs a probe or demand miss ready for every released entry, which the
+hint-driven workload provides for almost every release. A release whose head probe is dropped at L2,
+or held back by the reserve, waits longer. A parked miss re-enters in slot *f* + 1 like a probe, so
+a release that goes to it has the same turnaround. The margin is small. In the workload run the
+losses are candidates dropped from a full candidate queue (632 in the run) and parked demand misses,
+which hold probes back by ``prefetch_reserve``.
 
 Back-to-back hits run at one lookup per cycle with a latency of six cycles. The testbench's
 sustained-workload run (``+test=workload``) measured 126.77 translations per microsecond with 32
@@ -774,9 +792,7 @@ three classes: every fractional drive other than the fillers, AOI and OAI cells 
 inputs, and flops with an asynchronous set or reset. The requirements name xp33, xp5 and xp67 as the
 fractional drives. The kit also has xp2 (``NAND5xp2``, ``NOR5xp2``), xp25 (``NAND4xp25``,
 ``NOR4xp25``, ``A2O1A1O1Ixp25``) and xp75 (``NAND4xp75``, ``NOR4xp75``), and we read the rule as the
-whole class, because a drive weaker than the ones named cannot be meant to stay. Release 1.0 removed
-only the three named suffixes, and its routed netlist held 3,208 instances of xp25 and xp75 cells, so
-it is superseded.
+whole class, because a drive weaker than the ones named cannot be meant to stay.
 
 .. list-table::
    :header-rows: 1
@@ -799,9 +815,9 @@ same list and also refuses any cell whose drive is fractional by its name, fille
 that kept one still fails.
 
 Without the 4-input NAND and NOR and the ``A2O1A1O1I`` cells, synthesis maps those functions to
-``AND4x1``, ``OR4x1`` and two-input gates. The frozen RTL then synthesizes to 39,107 cells (38,769
-on release 1.0's list), and the floorplan stage reads 20,648.3 um2 of standard cells, 52.3% of the
-fixed core, against 20,594.6 um2 and 52.2% at the freeze (run route_8).
+``AND4x1``, ``OR4x1`` and two-input gates. The frozen RTL then synthesizes to 39,107 cells, and the
+floorplan stage reads 20,648.3 um2 of standard cells, 52.3% of the fixed core, against 20,594.6 um2
+and 52.2% at the freeze (run route_8).
 
 
 Floorplan
@@ -1021,128 +1037,94 @@ Last, the two trees are brought to the same mean register arrival, since every p
 ``clk`` and ``axi_clk`` is timed in one ``clk`` period. ``clk`` reaches about 8,000 registers through
 a root gate, the register-level gates and up to seven levels of buffers, about 370 ps at the slow
 corner. ``axi_clk`` reaches 278 registers of ``tpf_csr`` in about 120 ps. The flow therefore puts a
-chain of delay cells at the ``axi_clk`` pin, one at a time, while each one brings the largest of the
-differences of the means at SS, TT and FF down. The chain and the ``clk`` tree do not scale alike
-between corners, so the chain stops where the three corners are best matched rather than where SS
-is. On trial H's clock stage that took 13 ``BUFx2`` and left the ``clk`` mean 4.2, 6.3 and 8.1 ps
-after the ``axi_clk`` mean at SS, TT and FF. The paths between the clocks see that difference as
-skew, on top of the 20 ps pin skew that their uncertainty already carries. A shorter ``clk`` tree
-would need fewer levels of gating and is not planned. Up to route_10 the chain was of ``BUFx4`` and
-matched at SS alone (route_5 below).
+chain of ``BUFx2`` delay cells at the ``axi_clk`` pin, one at a time, while each one brings the
+largest of the differences of the means at SS, TT and FF down. The chain and the ``clk`` tree do not
+scale alike between corners, so the chain stops where the three corners are best matched rather than
+where SS is. On route_11's clock stage that took 13 ``BUFx2`` and left the ``clk`` mean 4.2, 6.3 and
+8.1 ps after the ``axi_clk`` mean at SS, TT and FF. The paths between the clocks see that difference
+as skew, on top of the 20 ps pin skew that their uncertainty already carries. A shorter ``clk`` tree
+would need fewer levels of gating and is not planned.
 
-The global-route stage's clock-path slew step comes after this balance. On route_9, where the
-stage did not redo it, the mean ``clk`` register arrival ended 47.0 ps after the ``axi_clk`` mean at
-SS (449.3 against 402.3 ps, our clock report on the hand-off database), 33.5 ps at TT and 28.3 ps at
-FF, where route_8 read 4.7 ps at SS. The deeper ``clk`` tree grows more on the global route than on
-the placement estimate, and the step's cuts add a stage to some of its paths. So after each pass of
-the step the global-route stage measures both means at SS, TT and FF on its own parasitics and puts
-more ``BUFx4`` at the earlier clock's pin, as many as bring the largest of the three differences down
-most (a buffer's delay at each corner counted again from what the last round gained), with a full
-global route after each round, until the means differ by less than 15 ps at every corner. Up to
-route_10 the stage measured SS alone. On route_9's global-route database two buffers took the difference from
-48.1 ps to -2.5 ps. On route_10, built with it, two buffers took it from 47.6 ps to -2.1 ps, and the
-clock report on the hand-off database reads -4.4, -4.8 and -2.2 ps at SS, TT and FF. With
-``axi_clk`` no longer early, the paths from the ``clk`` counters into ``axi_clk`` registers of
-``u_csr`` lose the hold margin that the early capture gave them, and the ECO round repairs them
-(route_10: 46 flavour swaps).
+The deeper ``clk`` tree grows more on the global route than on the placement estimate, and the
+clock-path slew step's cuts add a stage to some of its paths (on route_9, whose global-route stage
+did not measure the means, the ``clk`` mean ended 47.0 ps after the ``axi_clk`` mean at SS). So after
+each pass of that step the global-route stage measures both means at SS, TT and FF on its own
+parasitics and puts more ``BUFx4`` at the earlier clock's pin, as many as bring the largest of the
+three differences down most (a buffer's delay at each corner counted again from what the last round
+gained), with a full global route after each round, until the means differ by less than 15 ps at
+every corner. On route_11 the first measure read -0.2, 2.6 and 5.8 ps, so no buffer was added. When
+``axi_clk`` is not early, the paths from the ``clk`` counters into ``axi_clk`` registers of ``u_csr``
+get no hold margin from an early capture, and the ECO round repairs those that fall short (route_11
+needed no swap).
 
-The chain costs 12 ``BUFx4`` cells (1.2 um2) and about 270 ps of cells on ``axi_clk`` alone, so on
-paths between the clocks its 5% derate, about 14 ps at SS, has no common part to cancel against.
-route_8's tree, built to the clock-path limit, reaches the ``clk`` registers in 403.6 ps at SS on
-the placement estimate against 121.7 ps for ``axi_clk``, so it still needs the chain, again of 12
-buffers.
+The chain puts about 280 ps of cells on ``axi_clk`` alone (its mean of 396.7 ps at SS less the
+tree's 120 ps), so on paths between the clocks its 5% derate, about 14 ps at SS, has no common part
+to cancel against.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 25 25 25
 
-   * - Corner (route_5, sign-off)
+   * - Corner (route_11, clock report)
      - ``clk`` mean (ps)
      - ``axi_clk`` mean (ps)
      - Difference (ps)
    * - SS
-     - 392.4
-     - 384.7
-     - 7.7
-   * - TT
-     - 287.5
-     - 284.6
+     - 399.6
+     - 396.7
      - 2.9
+   * - TT
+     - 293.1
+     - 288.8
+     - 4.3
    * - FF
-     - 229.3
+     - 232.4
      - 225.5
-     - 3.8
+     - 6.9
 
 Clock power
 ~~~~~~~~~~~
 
-On release 1.2's layout (route_10 with the reserve_range ECO) sign-off puts 3.18 mW of the 5.81 mW
-of standard-cell power at TT on the workload into the clock network. Most of that is set by what the
-tree drives. The 287 leaf buffers take 1.06 mW, half of it in charging the registers' clock pins and
-the leaf wires, and the upper levels of the trees take 0.55 mW. Two kinds of cell are there only to
-add delay, and they take a third of the total:
+The clock network's power is set mostly by what the tree drives. The imbalance that the tree must
+correct is built into the gating. A register behind a register-level gate is reached through two
+trees in a row (its group's tree down to the gate, then the gate's own tree), a register directly
+behind a root gate through one, and the 20 free-running registers (the reset synchronizer, the
+counters' event stage and the port valid and ready registers) through the small tree at the pin
+alone. The tree builder evens these paths out with chains of its root buffer (``BUFx12f``), sized on
+its own estimate of a buffer's delay. Those chains sit above the gated trees, so they switch whenever
+their root gate is open, and the ones ahead of the free-running registers switch in idle too. On
+route_10, built with them, the 104 chain buffers took 0.54 mW and a leaf balance of one chain per
+leaf, 1,310 ``BUFx4``, another 0.55 mW of 3.18 mW (``runs/clock_power_1.rst``).
 
-* the tree builder's own delay chains, 104 ``BUFx12f`` (0.54 mW), and
-* the leaf balance, 1,310 ``BUFx4`` (0.55 mW).
+The clock stage therefore keeps the gating, the root gates in their row under the clock pins, the
+levels, the leaf clusters (12 registers within 30 um), the ``BUFx8`` leaf drivers and the clock wires
+on M4 to M7, and evens the tree out in its own way:
 
-The imbalance that these cells correct is built into the gating. A register behind a register-level
-gate is reached through two trees in a row (its group's tree down to the gate, then the gate's own
-tree), a register directly behind a root gate through one, and the 20 free-running registers (the
-reset synchronizer, the counters' event stage and the port valid and ready registers) through the
-small tree at the pin alone. The
-tree builder evens these paths out with chains of its root buffer, sized on its own estimate of a
-buffer's delay. On route_10 that left the register arrivals at 302 to 438 ps at SS on the placement
-estimate, and the leaf balance then added 1,307 buffers to lift every leaf that was more than 8 ps
-ahead of the 90th percentile (385 ps). The chains sit above the gated trees, so they switch whenever
-their root gate is open, and the 20 ``BUFx12f`` ahead of the free-running registers switch in idle
-too.
-
-The plan for release 1.3 keeps the gating, the root gates in their row under the clock pins, the
-levels, the leaf clusters (12 registers within 30 um), the ``BUFx8`` leaf drivers and the clock
-wires on M4 to M7, and changes only how the tree is evened out:
-
-* The tree builder's chains are taken out once the trees are built, and one balance step of our own
-  evens the tree out on the timer's arrivals at SS.
+* The tree builder's chains are taken out once the trees are built, and one balance step evens the
+  tree out on the timer's arrivals at SS (Clock tree).
 * A delay that every leaf below a tree buffer needs goes once ahead of that buffer, still below the
-  clock gate, and only what is left goes ahead of a leaf. On route_10 most leaves behind one gate
-  took the same number of buffers, so this should need far fewer cells than one chain per leaf.
-* The delay cell is the one with the least power for its delay, ``BUFx2`` or ``BUFx4``, chosen by
-  trial at the clock stage.
-* ``axi_clk`` keeps its chain at the pin. A buffer is added there only while it brings the worst of
-  the three corners' differences of the mean register arrivals down, in the clock stage and in the
-  global-route stage, so that the match holds at FF as well as at SS.
+  clock gate, and only what is left goes ahead of a leaf.
+* The delay cell is ``BUFx2``, which gives about 18 ps a stage at SS against 22 ps for ``BUFx4``, for
+  less power a picosecond.
+* ``axi_clk`` keeps its chain at the pin, matched at the worst of the three corners in the clock stage
+  and in the global-route stage, so that the match holds at FF as well as at SS.
 
 Since the clock wires keep their layers and rules, the parasitics correlation behind the flow's
-margins and the 48 and 50 ps slew steps (Timing closure) still stands and is not repeated.
+margins and the 48 and 50 ps slew steps (Timing closure) stands.
 
-From the figures above, taking the chains out and sharing the balance should save about 0.6 to
-0.7 mW of clock power, which would put it near 2.5 mW, under the 2.70 mW goal (15% under release
-1.2). Idle power should fall a little, since the 20 ``BUFx12f`` ahead of the free-running registers
-go, and the ``axi_clk`` chain follows the ``clk`` mean. The idle check divides idle power by the
-workload's standard-cell power (0.653 of 5.008 mW on release 1.2), so with idle unchanged the
-workload could fall only to about 4.35 mW before the check's 15% is reached. A cut of gated clock
-power that large needs idle to fall with it, and any change that adds ungated clock is refused.
+The trials at the clock stage are in ``runs/clock_trials_1.rst``. Swapping the chains to ``BUFx4`` in
+place made them slower and pulled every leaf later (491.5 ps mean at SS), so the chains go out. Taken
+out, they left one register-level gate on the ungated trunk clocked 270 ps ahead of its registers,
+whose enable from the ``fill_valid`` input then missed setup, so the balance passes such a gate.
 
-The trials at the clock stage are in ``runs/clock_trials_1.rst``. Swapping the chains to ``BUFx4``
-in place made them slower and pulled every leaf later (491.5 ps mean at SS), so the chains go out.
-Taken out, they left one register-level gate on the ungated trunk clocked 270 ps ahead of its
-registers, whose enable from the ``fill_valid`` input then missed setup, so the balance passes such
-a gate. ``BUFx2`` gives about 18 ps a stage at SS against 22 ps for ``BUFx4``, for less power a
-picosecond. Trial H, the adopted flow taken once through routing and the ECO round, read 2.396 mW of
-clock power at sign-off, 0.783 mW under release 1.2. Standard-cell power fell by 0.789 mW, and the
-idle check (which now counts wire capacitance) read 0.513 mW idle, 10.3% of the workload, against
-0.721 mW and 12.5% for release 1.2. The ``clk`` mean at SS fell from 448.1 to 399.6 ps, and the
-``clk`` and ``axi_clk`` means stayed within 7 ps at every corner, so the crossing needed no hold
-swap. The parasitics correlation was not repeated, since no clock layer or rule changed.
-
-Release 1.3's base, route_11, is this plan built in one piece by ``make signoff`` with the
-global-route stage's closing slew repair (Timing closure). Sign-off read 2.396 mW of clock power at
-TT, 25% under release 1.2's 3.179 mW, and 5.019 mW of standard-cell power against 5.807 mW. The tree
-has 2,480 cells against 3,315: 546 ``BUFx2`` delay buffers against 1,310 ``BUFx4`` and no chain
-buffer against 104 ``BUFx12f``, and 6,532 hold buffers against 7,434. ``clk`` reaches its registers
-at SS in 399.6 ps mean (357.8 to 463.6 ps, 105.8 ps spread) against 448.1 ps, the ``clk`` and
-``axi_clk`` means lie 2.9, 4.3 and 6.9 ps apart at SS, TT and FF, and the ECO round made no swap
-(``runs/route_11.rst``).
+On route_11 with the reserve_range ECO sign-off reads 2.396 mW of clock power at TT on the workload,
+under the goal of 2.70 mW, and 5.019 mW of standard-cell power (``runs/route_11.rst``). The network
+has 2,480 cells, 546 of them ``BUFx2`` delay buffers and none a chain buffer, and 6,532 hold buffers
+sit outside it. The leaf drivers take 1.102 mW, the tree buffers 0.569 mW, the slew buffers of the
+clock and global-route stages 0.302 mW, the delay buffers 0.210 mW, the macro clock buffers
+0.134 mW and the ``axi_clk`` chain 0.008 mW. ``clk`` reaches its registers at SS in 399.6 ps mean
+(357.8 to 463.6 ps, 105.8 ps spread). The idle check reads 0.514 mW of idle standard-cell power,
+10.3% of the workload's, 0.282 mW of it in the clock network.
 
 
 Timing closure
@@ -1220,13 +1202,8 @@ that update, since each change of case analysis makes the timer search the whole
 at three corners on route_10). A swap whose own figure does not gain, or whose setup guard fails, is
 undone. If the worst setup or hold then gets worse, the swaps are undone one at a time from the last,
 timing after each, until it holds; the last one undone is refused and the others go to a later batch.
-On route_10's final database the batched round made 42 swaps in 6 batches (the main pass in 3.6
-minutes, the whole stage in 6 minutes) where one swap at a time made 47 in 86 minutes. Sign-off read
-the same or better setup at every corner in both modes, and a worst hold at FF of 5.012 ps against
-5.026 ps, on a path that neither round touched (``counter_value[574]`` to ``snapshot[190]``, 5.071 ps
-before either round). Both ends lie above the 5 ps margin, and which untouched path ends nearest it
-depends on which swaps are made. The serial round's 20 clock-buffer swaps were made on paths that
-already met the margin, which the hold step no longer does.
+On route_10's final database the round made 42 swaps in 6 batches (the main pass in 3.6 minutes,
+the whole stage in 6 minutes), and on route_11's it made none (4.8 minutes).
 
 The port budgets count from the register nearest the mean clock arrival, which the constraints pick
 when they are read, from the clock arrivals known at that time. So the ECO reads the extraction
@@ -1278,10 +1255,10 @@ route_7's ``read_data[37]``. The run record says whether a repair was applied.
 Functional ECO
 --------------
 
-A change of function after sign-off is taken on the signed-off layout, not by a new run of the
-flow. Release 1.2 is the first: a ``PREFETCH_RESERVE`` write whose bits [5:0] exceed 31 is ignored
-(see the interface document). The base is release 1.1's design, the frozen RTL taken through the
-whole flow and its ECO round, and it must be one that the checkout rebuilds exactly (see *Repeatable
+A change of function after sign-off is taken on the signed-off layout, not by a new run of the flow.
+The hand-off carries one: a ``PREFETCH_RESERVE`` write whose bits [5:0] exceed 31 is ignored (see
+the interface document). The base is release 1.1's design, the frozen RTL taken through the whole
+flow and its ECO round, and it must be one that the checkout rebuilds exactly (see *Repeatable
 stages*). The change itself is kept out of the base's build:
 
 - ``eco/reserve_range/`` holds the RTL, reference-model and testbench changes as patches, which
@@ -1325,14 +1302,14 @@ Repeatable stages
 -----------------
 
 Every stage is meant to write the same database when run again from the same inputs at the flow's
-thread count, since the stage files are content-hashed and an ECO starts from one signed-off database.
-OpenROAD's ``optimize_mirroring`` broke this. It visits nets of equal length in the order of their
-memory addresses, which changes with the process's allocation history, and its greedy flips follow
-that order. The placement stage then flipped one flop otherwise in one run of four, the clock stage
-six cells in two runs of two, and the global-route stage's repair grew that into another layout:
-route_9, built on earlier stages' results, could not be rebuilt from its commit. The flow now makes
-the same flips itself (``flow_optimize_mirroring``) with ties broken by net id. The stage repeat
-tests are in the run records.
+thread count, since the stage files are content-hashed and an ECO starts from one signed-off
+database. OpenROAD's ``optimize_mirroring`` broke this. It visits nets of equal length in the order
+of their memory addresses, which changes with the process's allocation history, and its greedy flips
+follow that order. The placement stage then flipped one flop otherwise in one run of four, the clock
+stage six cells in two runs of two, and the global-route stage's repair grew that into another
+layout: route_9, built on earlier stages' results, could not be rebuilt from its commit. The flow
+therefore makes the same flips itself (``flow_optimize_mirroring``) with ties broken by net id. The
+stage repeat tests are in the run records.
 
 Protocol models
 ---------------
