@@ -130,6 +130,9 @@ Still open, each listed in `signoff/pending` with its reason:
 - Bench: three mutant survivors argued by reading the RTL, and the bench's known weaknesses (fill
   timing behind a late slot, parked re-entry edges, probe admission, outcomes under outstanding
   prefetches, the sequential skip rate, ports in the first reset cycle).
+- Rate: an entry released with a demand lookup in the slot behind its fill is fetched again nine
+  or ten cycles after the fill instead of seven, so the 3.96 translations/us per entry is met as an
+  average (workload run: 3.962), and no bench test judges the turnaround.
 - Flow: detailed routing takes one and a half to three hours on 8 threads (route_9: 169 minutes,
   route_10: 142, its repeat 102) and up to 28 GB of memory (the kernel stopped a trial route at 24.8 GB when a probe beside it
   took 35 GB); the ECO round swaps threshold flavours only (route_10: 47 swaps in 86 minutes one at a
